@@ -203,7 +203,8 @@ two-stage synchronizer:
      - drop
 
 After a reset of either side the read side sends 0 until the first word
-arrives, and counts nothing meanwhile.
+arrives, and counts nothing meanwhile. The edge at which the first word
+arrives takes the action of the table and is counted.
 
 Delay line, window and sample index
 -----------------------------------
@@ -256,9 +257,10 @@ Bin ``b`` holds codes ``4b`` to ``4b+3``. After a core reset the lane
 holds bin 0 with every tap at zero, which equals the cleared SRAM. The
 lane leaves its held bin ``b`` when the captured base code ``c`` is outside
 the bin by more than ``HYST`` codes, ``(c - 4b + HYST) mod 256 >= 4 +
-2*HYST``, and then requests bin ``c[7:2]``. A lane has one swap in flight;
-a new bin is evaluated only after the previous swap has ended (its last
-write-back word written).
+2*HYST``, and then requests bin ``c[7:2]``. A lane has one swap in flight.
+The swap ends at the edge at which the lane has loaded word 3 and captured
+the fourth ``bank_wnext`` since its copy (G + 6), and the base code
+captured at that edge is the first one evaluated for a new bin.
 
 Bin swap
 --------
@@ -286,8 +288,8 @@ a base code outside its held bin, and holds both until it captures
    * - G + 3 to G + 6
      - loads taps ``4j`` to ``4j+3`` of word j; no update
      -
-   * - G + 7
-     - adapts again
+   * - G + 4 to G + 7
+     - adapts again from G + 7
      - writes the old bin's words 0 to 3 from the write-back register
 
 The swap freezes adaptation at edges ``G + 1`` to ``G + 6``, a pause of
@@ -583,7 +585,7 @@ Addresses and data are 16 bits. Registers reset with the core domain.
      - tap k of bin b of lane N
 
 LCTRL resets to ADAPT = 1, MU = 4 and HYST = 1. Write DELAY while ADAPT is
-0, and allow three frames (48 cycles) before setting ADAPT again, so that
+0, and allow four frames (64 cycles) before setting ADAPT again, so that
 the lane's sign buffer is refilled at the new D. A HIST read returns the
 sample last written with that index, through slot 9 of the frame.
 

@@ -157,6 +157,7 @@ class Lane:
         self.edge = -1
         self.taps = [0] * self.tap_count
         self.captured = LaneInputs(window=(0,) * self.tap_count)
+        self.older = self.captured
         self.errors = deque([0] * (cv.STEP_REGISTER_EDGE))
         self.step_value = 0
         self.codes = deque([cv.PRE_RESET_CODE] * cv.CODE_LATENCY)
@@ -169,6 +170,8 @@ class Lane:
         self.request = 0
         self.request_bin = 0
         self.in_flight = False
+        self.granted = False
+        self.loading = False
         self.grant_edge = None
         self.words_loaded = 0
         self.words_taken = 0
@@ -184,13 +187,15 @@ class Lane:
 
     def step_inputs(self, inputs):
         previous = self.captured
+        older = self.older
         edge = self.edge + 1
         before = self.taps
         count = self.tap_count
 
-        # note bank_ready
-        if previous.bank_ready:
-            self.ready_seen = True
+        # end swap
+        ended = self.in_flight and self.granted and self.words_loaded == cv.WORDS_PER_BIN \
+            and (self.words_taken == cv.WORDS_PER_BIN
+                 or (self.words_taken == cv.WORDS_PER_BIN - 1 and previous.bank_wnext))
 
         # take grant
         if previous.bank_grant:
@@ -198,13 +203,17 @@ class Lane:
                 raise ModelError("bank_grant without a request at edge %d" % (edge - 1))
             self.grant_edge = edge - 1
             self.words_loaded = 0
-            self.words_taken = 0
+            self.loading = True
 
         # classify edge
         since_grant = None if self.grant_edge is None else edge - self.grant_edge
-        frozen = since_grant is not None and cv.FREEZE_FIRST <= since_grant <= cv.FREEZE_LAST
-        adapting = bool(previous.adapt) and self.loads >= cv.LOADS_BEFORE_ADAPT \
+        frozen = self.loading
+        adapting = bool(older.adapt) and self.loads >= cv.LOADS_BEFORE_ADAPT \
             and self.ready_seen and not frozen
+
+        # note bank_ready
+        if previous.bank_ready:
+            self.ready_seen = True
 
         # update taps
         used_slice = None
@@ -220,13 +229,14 @@ class Lane:
 
         # load swap word
         if previous.bank_rvalid:
-            if since_grant is None or since_grant - 1 != cv.RVALID_FIRST + self.words_loaded:
+            if not self.loading or since_grant - 1 != cv.RVALID_FIRST + self.words_loaded:
                 raise ModelError("bank_rvalid outside G+2..G+5 at edge %d" % (edge - 1))
             first = 4 * self.words_loaded
             for index, value in enumerate(unpack_word(previous.bank_rdata)):
                 if first + index < count:
                     after[first + index] = value
             self.words_loaded += 1
+            self.loading = self.words_loaded < cv.WORDS_PER_BIN
 
         # apply live write
         if previous.bank_lwrite:
@@ -239,23 +249,33 @@ class Lane:
         if previous.bank_grant:
             self.writeback = tap_words(before)
             self.writeback_index = 0
+            self.words_taken = 0
             self.request = 0
             self.held_bin = self.request_bin
+            self.granted = True
         elif previous.bank_flush:
             if self.grant_edge is not None:
                 raise ModelError("flush during a swap at edge %d" % (edge - 1))
             self.writeback = tap_words(before)
             self.writeback_index = 0
-        if previous.bank_wnext:
-            self.writeback_index = (self.writeback_index + 1) % cv.WDATA_INDEX_WRAP
-            if self.grant_edge is not None:
-                self.words_taken += 1
+            self.words_taken = 0
+        elif previous.bank_wnext:
+            self.writeback_index += 1
+            self.words_taken = min(self.words_taken + 1, cv.WORDS_PER_BIN)
+
+        # count swap
+        if ended:
+            self.granted = False
+            self.grant_edge = None
+            self.swaps = (self.swaps + 1) & 0xFFFF
 
         # track bin
-        if not self.in_flight and outside_bin(previous.base, self.held_bin, previous.hyst):
+        if (not self.in_flight or ended) and outside_bin(previous.base, self.held_bin, older.hyst):
             self.request = 1
             self.request_bin = previous.base >> 2
             self.in_flight = True
+        elif ended:
+            self.in_flight = False
 
         # register error step
         self.step_value = error_step(self.errors.popleft(), previous.mu)
@@ -277,23 +297,22 @@ class Lane:
         self.codes.append(corrected)
         written = self.codes.popleft()
 
-        # end swap
-        if self.grant_edge is not None and self.words_loaded == cv.WORDS_PER_BIN \
-                and self.words_taken == cv.WORDS_PER_BIN:
-            self.in_flight = False
-            self.grant_edge = None
-            self.swaps = (self.swaps + 1) & 0xFFFF
-
         self.taps = after
+        self.older = previous
         self.captured = inputs
         self.edge = edge
         self.outputs = LaneOutputs(
             edge=edge, code=written, prediction=predicted, corrected=corrected,
             bank_swap=self.request, bank_bin=self.request_bin,
-            bank_wdata=self.writeback[self.writeback_index], stat_bin=self.held_bin,
+            bank_wdata=self._writeback_word(), stat_bin=self.held_bin,
             stat_swaps=self.swaps, taps=tuple(after), adapted=adapting,
             slice=used_slice, frozen=frozen)
         return self.outputs
+
+    def _writeback_word(self):
+        if self.writeback_index < cv.WORDS_PER_BIN:
+            return self.writeback[self.writeback_index]
+        return 0
 
     def _slice(self, edge):
         newest = cv.SAMPLES_PER_WORD + self.load_phase + (edge - self.load_edge - cv.SLICE_LATENCY)
@@ -330,7 +349,7 @@ class Controller:
         self.tap_count = taps
         self.memory = [0] * (cv.WORDS_PER_BIN * 64)
         self.held_bin = 0
-        self.next_start = cv.READY_EDGE
+        self.next_start = cv.FIRST_START
         self.queue = deque()
         self.actions = {}
         self.grants = []
@@ -364,11 +383,14 @@ class Controller:
             action(lane)
 
         # start an access
-        if self.ready and edge >= self.next_start:
-            if self.queue and self.queue[0].arrival <= edge:
-                self._serve(edge, self.queue.popleft())
-            elif lane is not None and lane.bank_swap:
-                self._swap(edge, lane.bank_bin)
+        if edge < self.next_start:
+            return
+        if self.queue and self.queue[0].arrival <= edge - cv.RING_START_WAIT:
+            self._serve(edge, self.queue.popleft())
+        elif self.queue and self.queue[0].arrival < edge:
+            return
+        elif lane is not None and lane.bank_swap:
+            self._swap(edge, lane.bank_bin)
 
     def _at(self, edge, action):
         self.actions.setdefault(edge, []).append(action)
@@ -380,7 +402,7 @@ class Controller:
         self.grants.append(start + 1)
         for j in range(cv.WORDS_PER_BIN):
             self._at(start + 1 + j, self._read_for_lane(start + 2 + j, 4 * new_bin + j))
-        self._write_back(start + cv.COPY_AFTER_START, old_bin, None)
+        self._write_back(start + cv.SWAP_WNEXT_AFTER_START, old_bin, None)
         self.next_start = start + cv.NEXT_START_SWAP
 
     def _read_for_lane(self, register_edge, address):
@@ -393,9 +415,9 @@ class Controller:
         self.rvalid = 1
         self.rdata = data
 
-    def _write_back(self, copy_edge, bin_index, access):
+    def _write_back(self, first_wnext, bin_index, access):
         for j in range(cv.WORDS_PER_BIN):
-            wnext_edge = copy_edge + cv.WNEXT_AFTER_COPY + j
+            wnext_edge = first_wnext + j
             take_edge = wnext_edge + cv.TAKE_AFTER_WNEXT
             self._at(wnext_edge, self._raise_wnext)
             self._at(take_edge, self._take(take_edge, 4 * bin_index + j, access))
@@ -407,12 +429,21 @@ class Controller:
         def take(lane):
             word = lane.bank_wdata
             self._at(take_edge + cv.SRAM_WRITE_AFTER_TAKE, lambda lane: self._write(address, word))
-            if access is not None and address % 4 == (access.address & 15) // 4:
-                access.finish(take_edge, unpack_word(word)[access.address & 3])
+            if access is not None:
+                if address % 4 == (access.address & 15) // 4:
+                    access.data = unpack_word(word)[access.address & 3] & 0xFFFF
+                if address % 4 == cv.WORDS_PER_BIN - 1:
+                    access.finish(take_edge, access.data)
         return take
 
     def _write(self, address, word):
         self.memory[address] = word
+
+    def _read_for_ring(self, register_edge, address):
+        def read(lane):
+            data = self.memory[address]
+            self._at(register_edge, lambda lane: setattr(self, "rdata", data))
+        return read
 
     def _serve(self, start, access):
         access.start = start
@@ -420,33 +451,32 @@ class Controller:
         tap = access.address & 15
         address = 4 * bin_index + tap // 4
         field = tap % 4
-        if tap >= self.tap_count:
-            access.finish(start, 0)
-            self.next_start = start + cv.NEXT_START_OUT_OF_RANGE
-        elif bin_index == self.held_bin and access.write:
+        if bin_index == self.held_bin and access.write:
             self.lwrite = 1
             self.ltap = tap
-            self.rdata = access.value
-            access.finish(start)
+            self.rdata = (self.rdata & ~0xFFFF) | access.value
+            access.finish(start + cv.ANSWER_LIVE_WRITE)
             self.next_start = start + cv.NEXT_START_LIVE_WRITE
         elif bin_index == self.held_bin:
             self.flush = 1
-            self._write_back(start + cv.COPY_AFTER_START, bin_index, access)
+            self._write_back(start + cv.FLUSH_WNEXT_AFTER_START, bin_index, access)
             self.next_start = start + cv.NEXT_START_FLUSH
         elif access.write:
             def merge(lane):
-                taps = unpack_word(self.memory[address])
+                taps = unpack_word(self.rdata)
                 taps[field] = signed(access.value, 16)
                 merged = pack_word(taps)
                 write_edge = start + cv.MERGE_WRITE_REGISTER + 1
                 self._at(write_edge, lambda lane: self._write(address, merged))
-                access.finish(write_edge)
-            self._at(start + 1, merge)
+                access.finish(start + cv.ANSWER_BANK_WRITE)
+            self._at(start + 1, self._read_for_ring(start + cv.BANK_READ_REGISTER, address))
+            self._at(start + cv.MERGE_WRITE_REGISTER, merge)
             self.next_start = start + cv.NEXT_START_BANK_WRITE
         else:
             def read(lane):
-                access.finish(start + 2, unpack_word(self.memory[address])[field])
-            self._at(start + 1, read)
+                access.finish(start + cv.ANSWER_BANK_READ, unpack_word(self.rdata)[field])
+            self._at(start + 1, self._read_for_ring(start + cv.BANK_READ_REGISTER, address))
+            self._at(start + cv.ANSWER_BANK_READ, read)
             self.next_start = start + cv.NEXT_START_BANK_READ
 
 
@@ -462,6 +492,7 @@ class Top:
         self.lctrl = [cv.LCTRL_RESET] * 8
         self.deadzone = [cv.DEADZONE_RESET] * 8
         self.delay = [cv.DELAY_RESET] * 8
+        self.delay_seen = deque([list(self.delay)] * cv.HISTORY_DELAY_LAG, maxlen=cv.HISTORY_DELAY_LAG)
         self.sent = []
         self.aligned = []
         self.window = [0] * taps
@@ -524,6 +555,7 @@ class Top:
             else:
                 getattr(self, name)[index] = value
         self.register_writes = []
+        self.delay_seen.append(list(self.delay))
 
         self.edge = edge
         return self.lane_outputs
@@ -548,10 +580,11 @@ class Top:
             self._history_at(edge + 1, lambda: self._history_write(word, samples))
         elif cv.FIRST_READ_SLOT <= slot < cv.FIRST_READ_SLOT + 8:
             self._history_read(edge, slot - cv.FIRST_READ_SLOT)
-        elif slot == cv.RING_SLOT and self.history_reads:
+        elif slot == cv.RING_SLOT and self.history_reads \
+                and self.history_reads[0].arrival <= edge - cv.HISTORY_RING_WAIT:
             access = self.history_reads.popleft()
             access.start = edge
-            self._history_at(edge + 1, lambda: self._history_ring(edge + 2, access))
+            self._history_at(edge + 1, lambda: self._history_ring(edge + cv.HISTORY_RING_ANSWER, access))
 
     def _history_at(self, edge, action):
         self.history_actions.setdefault(edge, []).append(action)
@@ -562,23 +595,20 @@ class Top:
 
     def _history_ring(self, done_edge, access):
         samples = self.history[(access.address & 0xFFF) // 16]
-        if samples is None:
-            access.finish(done_edge, None)
-        else:
-            access.finish(done_edge, samples[access.address & 15])
+        access.finish(done_edge, 0 if samples is None else samples[access.address & 15])
 
     def _history_read(self, edge, n):
-        newest = edge + 1 - self.delay[n]
+        delay = self.delay_seen[0][n]
+        newest = edge + 1 - delay
         word = newest // cv.SAMPLES_PER_WORD + 1
         phase = newest % cv.SAMPLES_PER_WORD
         if word < 0:
             return
         readable = (edge - 1) // cv.FRAME - 1
         if word > readable:
-            raise ModelError("DELAY %d of lane %d is below the history schedule's minimum"
-                             % (self.delay[n], n))
+            raise ModelError("DELAY %d of lane %d is below the history schedule's minimum" % (delay, n))
         if readable - word >= cv.HISTORY_WORDS:
-            raise ModelError("DELAY %d of lane %d reaches past the history" % (self.delay[n], n))
+            raise ModelError("DELAY %d of lane %d reaches past the history" % (delay, n))
         capture = edge + cv.HISTORY_READ_TO_CAPTURE
         self.loads[n].append((capture, word, phase))
 
@@ -602,7 +632,10 @@ class Top:
         value = access.value
         access.start = edge
         if address >= 0x8000 and address < 0x8000 + 8 * 1024:
-            self.controllers[(address - 0x8000) >> 10].queue.append(access)
+            if address & 15 >= self.tap_count:
+                access.finish(edge)
+            else:
+                self.controllers[(address - 0x8000) >> 10].queue.append(access)
             return
         if 0x4000 <= address < 0x5000:
             if write:

@@ -42,7 +42,8 @@ def synchronized(write_times, read_times):
     return [0] * cv.SYNC_STAGES + counts[:len(counts) - cv.SYNC_STAGES], counts
 
 
-def run_read_side(write_times, entries_per_write, values, read_times, drop_fill, capacity=None):
+def run_read_side(write_times, entries_per_write, values, read_times, drop_fill, capacity,
+                  count_first_drop):
     seen, written = synchronized(write_times, read_times)
     result = FifoResult()
     pointer = 0
@@ -54,7 +55,7 @@ def run_read_side(write_times, entries_per_write, values, read_times, drop_fill,
         # check occupancy
         occupancy = written[index] - pointer // entries_per_write
         result.occupancy = max(result.occupancy, occupancy)
-        if capacity is not None and occupancy > capacity:
+        if occupancy > capacity:
             raise FifoError("overflow at read edge %d" % index)
 
         # choose action
@@ -69,7 +70,8 @@ def run_read_side(write_times, entries_per_write, values, read_times, drop_fill,
             pointer += 1
         else:
             action = "drop"
-            result.drops += 1
+            if started or count_first_drop:
+                result.drops += 1
             last = values[pointer + 1]
             pointer += 2
         started = started or fill > 0
@@ -80,10 +82,11 @@ def run_read_side(write_times, entries_per_write, values, read_times, drop_fill,
 
 
 def code_fifo(write_times, codes, read_times):
-    return run_read_side(write_times, 1, codes, read_times, cv.CODE_DROP_FILL)
+    return run_read_side(write_times, 1, codes, read_times, cv.CODE_DROP_FILL, cv.CODE_DEPTH,
+                         count_first_drop=False)
 
 
 def ripple_fifo(write_times, pairs, read_times):
     samples = [sample for pair in pairs for sample in pair]
-    return run_read_side(write_times, 2, samples, read_times, cv.RIPPLE_DROP_FILL,
-                         capacity=cv.RIPPLE_WORDS)
+    return run_read_side(write_times, 2, samples, read_times, cv.RIPPLE_DROP_FILL, cv.RIPPLE_WORDS,
+                         count_first_drop=True)

@@ -240,6 +240,25 @@ def check_rounding():
     return "half values round up, clamps at -128 and 127, code written at t + 4"
 
 
+def check_config_timing():
+    bench = LaneBench()
+    for _ in range(60):
+        bench.step()
+
+    # ADAPT low in one capture stops the update two edges later
+    first = bench.lane.edge + 1
+    seen = [bench.step(adapt=0 if edge == first else 1).adapted for edge in range(first, first + 5)]
+    expect_equal(seen, [True, True, False, True, True], "updates around ADAPT = 0 captured at %d" % first)
+
+    # bank_ready captured at 40 allows the update at 42
+    bench = LaneBench(bank_ready=0)
+    for _ in range(40):
+        bench.step()
+    seen = [bench.step(bank_ready=int(edge == 40)).adapted for edge in range(40, 44)]
+    expect_equal(seen, [False, False, True, True], "updates after bank_ready captured at 40")
+    return "ADAPT and bank_ready act on the update two edges after their capture"
+
+
 def check_hysteresis():
     for hyst in range(4):
         for code in range(256):
@@ -247,16 +266,17 @@ def check_hysteresis():
             expect_equal(not model.outside_bin(code, 5, hyst), inside,
                          "code %d against bin 5 at HYST %d" % (code, hyst))
 
-        # lane from reset, held bin 0
+        # lane from reset, held bin 0, HYST captured one edge ahead of the code
         for code, leaves in [(3 + hyst, False), (4 + hyst, True), ((256 - hyst) % 256, False),
                              (255 - hyst, True)]:
             lane = model.Lane(16)
-            lane.step(base=code, hyst=hyst)
+            lane.step(base=0, hyst=hyst)
+            lane.step(base=code, hyst=3 - hyst)
             outputs = lane.step(base=0, hyst=3 - hyst)
             expect_equal(bool(outputs.bank_swap), leaves, "bank_swap for code %d at HYST %d" % (code, hyst))
             if leaves:
                 expect_equal(outputs.bank_bin, code >> 2, "bank_bin for code %d" % code)
-    return "HYST 0 to 3, bin 5 and bin 0 across the wrap"
+    return "HYST 0 to 3, bin 5 and bin 0 across the wrap, HYST of t - 1"
 
 
 def swap_top():
@@ -269,6 +289,9 @@ def swap_top():
     for tap in range(16):
         access = top.access(0x8000 + 16 * 10 + tap, True, 1000 * (tap + 1))
         settle(top, access, log=log, votes=[UP] * 8)
+
+    # let the last merge reach the SRAM, one edge after its answer
+    run_top(top, 1, sample=20, votes=[UP] * 8, log=log)
     expect_equal(top.controllers[0].bin_taps(10), [1000 * (k + 1) for k in range(16)], "bin 10 in SRAM")
     return top, log
 
@@ -280,18 +303,18 @@ def check_swap_timeline():
     run_top(top, 40, codes=codes, sample=20, votes=[UP] * 8, log=log)
     lane = {edge: outputs[0] for edge, outputs in log.items()}
 
-    # adaptation starts at 258 (bank_ready captured at 257)
-    expect_equal([lane[edge].adapted for edge in (257, 258)], [False, True], "adaptation start")
+    # adaptation starts at 259 (bank_ready registered at 256, captured at 257)
+    expect_equal([lane[edge].adapted for edge in (258, 259)], [False, True], "adaptation start")
     grant = top.controllers[0].grants[0]
     expect_equal(grant, 403, "G for a code captured at 400")
     expect_equal([lane[edge].bank_swap for edge in (400, 401, 403, 404)], [0, 1, 1, 0], "bank_swap")
 
-    # expected taps edge by edge
+    # expected taps edge by edge, up to the next grant at G + 9
     bin10 = [1000 * (k + 1) for k in range(16)]
     expected = {}
-    for edge in range(380, 416):
+    for edge in range(380, grant + 10):
         if edge <= grant:
-            taps = [edge - 257] * 16
+            taps = [edge - 258] * 16
         elif edge <= grant + 2:
             taps = expected[edge - 1]
         elif edge <= grant + 6:
@@ -303,54 +326,66 @@ def check_swap_timeline():
         expected[edge] = taps
         expect_equal(list(lane[edge].taps), taps, "taps after edge %d" % edge)
         expect_equal(lane[edge].prediction, model.prediction(taps, [20] * 16), "P at edge %d" % edge)
-    paused = [edge for edge in range(380, 416) if not lane[edge].adapted]
+    paused = [edge for edge in range(380, grant + 10) if not lane[edge].adapted]
     expect_equal(paused, list(range(grant + 1, grant + 7)), "edges without update")
 
-    # write-back of the old bin
-    old = model.pack_word([grant - 257] * 4)
+    # write-back of the old bin, zeros after the fourth word
+    old = model.pack_word([grant - 258] * 4)
     wdata = [lane[edge].bank_wdata for edge in range(grant + 1, grant + 10)]
-    expect_equal(wdata, [old] * 9, "bank_wdata after G + 1")
-    expect_equal(top.controllers[0].bin_taps(0), [grant - 257] * 16, "bin 0 in SRAM after the swap")
+    expect_equal(wdata, [old] * 5 + [0] * 4, "bank_wdata after G + 1")
+    expect_equal(top.controllers[0].bin_taps(0), [grant - 258] * 16, "bin 0 in SRAM after the swap")
     expect_equal([lane[edge].stat_bin for edge in (grant, grant + 1)], [0, 10], "stat_bin")
-    expect_equal([lane[edge].stat_swaps for edge in (grant + 8, grant + 9)], [0, 1], "stat_swaps")
-    return top, log, "G = 403, no update at 404 to 409, words at 406 to 409, old bin written by 413"
+
+    # end at Z = G + 6, where word 3 is loaded after the fourth bank_wnext
+    expect_equal([lane[edge].stat_swaps for edge in (grant + 6, grant + 7)], [0, 1], "stat_swaps")
+    return top, log, "G = 403, no update at 404 to 409, words at 406 to 409, old bin written at 407 to 410"
 
 
 def check_back_to_back():
     top, log, _ = check_swap_timeline()
     lane = {edge: outputs[0] for edge, outputs in log.items()}
     first, second = top.controllers[0].grants
-    expect_equal(second, first + 12, "second G right after the first swap ends")
-    copied = [first - 257] * 16
+
+    # code 0 captured at Z = G + 6 raises bank_swap at G + 7; the one at G + 5 is not evaluated
+    expect_equal([lane[edge].bank_swap for edge in (first + 6, first + 7)], [0, 1], "bank_swap after the end")
+    expect_equal(second, first + 9, "second G right after the first swap ends")
+    copied = [first - 258] * 16
     expect_equal(list(lane[second + 6].taps), copied, "taps after loading bin 0 again")
     run_top(top, 12, sample=20, votes=[UP] * 8)
     expect_equal(top.controllers[0].bin_taps(10), list(lane[second].taps), "bin 10 written back")
-    return "bin 0 written at %d to %d, read back from G = %d" % (first + 7, first + 10, second)
+    return "bin 0 written at %d to %d, read back from G = %d" % (first + 4, first + 7, second)
 
 
 def check_live_write_before_grant():
-    top, log = swap_top()
-    run_top(top, 400 - top.edge - 1, sample=20, votes=[UP] * 8, log=log)
-    codes = lambda edge: [40 if edge < 420 else 0] + [0] * 7
-    run_top(top, 2, codes=codes, sample=20, votes=[UP] * 8, log=log)
+    summary = []
+    for arrival, first_grant in [(401, 405), (402, 403)]:
+        top, log = swap_top()
+        run_top(top, 400 - top.edge - 1, sample=20, votes=[UP] * 8, log=log)
+        codes = lambda edge: [40 if edge < 420 else 0] + [0] * 7
+        run_top(top, arrival - 400, codes=codes, sample=20, votes=[UP] * 8, log=log)
 
-    # ring write to the held bin at R + 1
-    access = top.access(0x8000 + 5, True, 12345)
-    run_top(top, 18, codes=codes, sample=20, votes=[UP] * 8, log=log)
-    grant = top.controllers[0].grants[0]
-    expect_equal(access.start, 402, "live write start")
-    expect_equal(grant, 404, "G after one ring access")
-    taps = list(log[grant][0].taps)
-    expect_equal(taps[5], 12345, "tap 5 at G")
-    expect_equal(top.controllers[0].bin_taps(0)[5], 12345, "tap 5 of bin 0 in SRAM")
-    read = settle(top, top.access(0x8000 + 5))
-    expect_equal(read.data, 12345, "ring read of bin 0 tap 5")
+        # ring write to bin 0 at R (waits, goes first) or R + 1 (after the swap)
+        access = top.access(0x8000 + 5, True, 12345)
+        expect_equal(access.arrival, arrival, "ring access arrival")
+        run_top(top, 18, codes=codes, sample=20, votes=[UP] * 8, log=log)
+        grant = top.controllers[0].grants[0]
+        expect_equal(grant, first_grant, "G with the ring access at %d" % arrival)
+        if arrival == 401:
+            expect_equal(access.start, 403, "live write start")
+            expect_equal(log[grant][0].taps[5], 12345, "tap 5 at G")
+        else:
+            expect_equal(access.start, grant + 7, "merge start after the swap")
+            expect(log[grant][0].taps[5] != 12345, "tap 5 written before the grant")
+        expect_equal(top.controllers[0].bin_taps(0)[5], 12345, "tap 5 of bin 0 in SRAM")
+        read = settle(top, top.access(0x8000 + 5))
+        expect_equal(read.data, 12345, "ring read of bin 0 tap 5")
 
-    # return to bin 0
-    run_top(top, 40, codes=codes, sample=20, votes=[UP] * 8, log=log)
-    back = top.controllers[0].grants[1]
-    expect_equal(log[back + 6][0].taps[5], 12345, "tap 5 after swapping back")
-    return "live write at 402, G = 404, tap 5 = 12345 back from SRAM"
+        # return to bin 0
+        run_top(top, 40, codes=codes, sample=20, votes=[UP] * 8, log=log)
+        back = top.controllers[0].grants[1]
+        expect_equal(log[back + 6][0].taps[5], 12345, "tap 5 after swapping back")
+        summary.append("%s at %d with G = %d" % ("live write" if arrival == 401 else "merge", access.start, grant))
+    return ", ".join(summary)
 
 
 def check_flush():
@@ -358,10 +393,13 @@ def check_flush():
     run_top(top, 400 - top.edge - 1, sample=20, votes=[UP] * 8, log=log)
     access = top.access(0x8000 + 3)
     run_top(top, 16, sample=20, votes=[UP] * 8, log=log)
-    expect_equal(access.data, 401 - 257, "ring read of the held bin")
+
+    # start at 402, F = 403, answer at F + 5, SRAM writes at F + 3 to F + 6
+    expect_equal((access.start, access.done), (402, 408), "flush start and answer")
+    expect_equal(access.data, 403 - 258, "ring read of the held bin")
     expect(all(log[edge][0].adapted for edge in range(400, 416)), "flush paused adaptation")
-    expect_equal(top.controllers[0].bin_taps(0), [401 - 257] * 16, "bin 0 in SRAM after the flush")
-    return "returns W[F] with F = 401, no pause"
+    expect_equal(top.controllers[0].bin_taps(0), [403 - 258] * 16, "bin 0 in SRAM after the flush")
+    return "returns W[F] with F = 403, no pause"
 
 
 def ideal_slices(top, log, lane_index, first, last, deadzone=2):
@@ -410,6 +448,35 @@ def check_history():
     return "%d updates match tern(d[n(u-4)-D-k]), all 16 phases, D = N+19 to 4000" % checked
 
 
+def check_history_ring():
+    top = model.Top()
+    run_top(top, 16 * 20 + 7, sample=lambda edge: (37 * edge) % 256 - 128)
+
+    # arrival at 327 takes the slot at 329 and answers at 332
+    written = settle(top, top.access(0x4000 + 100))
+    expect_equal((written.start, written.done), (329, 332), "HIST slot and answer")
+    expect_equal(model.signed(written.data, 16), top.aligned[100], "HIST sample 100")
+
+    # arrival at 344 misses the slot at 345, and word 22 is written at 369
+    run_top(top, 16 * 21 + 8 - top.edge - 1)
+    early = settle(top, top.access(0x4000 + 16 * 22 + 3))
+    expect_equal((early.start, early.done, early.data), (361, 364, 0), "HIST sample 355 before its write")
+    late = settle(top, top.access(0x4000 + 16 * 22 + 3))
+    expect_equal(late.start, 377, "next HIST slot")
+    expect_equal(model.signed(late.data, 16), top.aligned[16 * 22 + 3], "HIST sample 355 after its write")
+
+    # DELAY reaches the read at E = 161 from a write at 158, not 159
+    words = {}
+    for arrival in (158, 159):
+        top = model.Top()
+        run_top(top, arrival)
+        top.access(0x0102, True, 81)
+        run_top(top, 10)
+        words[arrival] = [load for load in top.loads[0] if load[0] == 165]
+    expect_equal(words, {158: [(165, 6, 1)], 159: [(165, 7, 2)]}, "load of lane 0 captured at 165")
+    return "slot 9 at least two edges after arrival, answer three edges later, unwritten word reads 0"
+
+
 def check_delay_line():
     top = model.Top()
     top.access(0x0001, True, 3)
@@ -445,6 +512,19 @@ def check_code_fifo():
     expect_equal(result.actions, ["idle"] * 2 + ["read"] * 8 + ["drop"] + ["read"] * 4
                  + ["repeat"] * 4 + ["read"], "hand case actions")
     expect_equal((result.repeats, result.drops), (4, 1), "hand case counts")
+
+    # a first edge with fill 4 drops without counting
+    result = fifo.code_fifo(writes, codes, [31, 41, 51, 61, 71, 81])
+    expect_equal(result.values, [0, 0, 101, 103, 104, 105], "late start codes")
+    expect_equal((result.actions[2:4], result.drops), (["drop", "drop"], 1), "late start drops")
+
+    # nine codes outstanding overflow the eight entries
+    try:
+        fifo.code_fifo(list(range(20)), codes, [9.5, 10.5, 11.5])
+    except fifo.FifoError:
+        pass
+    else:
+        raise CheckFailed("code FIFO accepted nine outstanding codes")
 
     # lane_clk at -200 and +200 ppm against a nominal core_clk
     cycles = 60_000
@@ -487,6 +567,10 @@ def check_ripple_fifo():
                  "hand case samples")
     expect_equal(result.actions, ["idle"] * 2 + ["read"] * 8 + ["repeat"] * 4 + ["drop"] * 3 + ["read"],
                  "hand case actions")
+
+    # a first edge with fill 6 drops and counts
+    result = fifo.ripple_fifo(writes, pairs, [45, 55, 65, 75])
+    expect_equal((result.values, result.drops), ([0, 0, 11, 12], 1), "late start samples and drops")
 
     # rs_clk at +200 and -200 ppm against a nominal core_clk
     cycles = 60_000
@@ -545,11 +629,13 @@ CHECKS = [
     ("saturation", check_saturation),
     ("dead zone", check_dead_zone),
     ("prediction rounding", check_rounding),
+    ("configuration timing", check_config_timing),
     ("hysteresis", check_hysteresis),
     ("swap timeline", lambda: check_swap_timeline()[2]),
     ("swap A to B to A", check_back_to_back),
     ("live write before grant", check_live_write_before_grant),
     ("held-bin read", check_flush),
+    ("history ring read", check_history_ring),
     ("delay line", check_delay_line),
     ("history and sign buffer", check_history),
     ("code FIFO", check_code_fifo),
