@@ -1,0 +1,37 @@
+# Top-level sign-off configuration
+include = "signoff/jitter_canceller.limits.toml"
+design = "designs/jitter_canceller.json"
+patience = 4
+
+[files]
+synth = "build/jitter_canceller/results/asap7/jitter_canceller/base/1_2_yosys.v"
+odb = "build/jitter_canceller/results/asap7/jitter_canceller/base/6_final.odb"
+gds = "build/jitter_canceller/results/asap7/jitter_canceller/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jitter_canceller_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jitter_canceller_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "canceller_lane"
+lef = "build/canceller_lane/results/asap7/canceller_lane/base/canceller_lane.lef"
+gds = "build/canceller_lane/results/asap7/canceller_lane/base/6_final.gds"
+lib = { slow = "build/canceller_lane/views/canceller_lane_slow.lib", fast = "build/canceller_lane/views/canceller_lane_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched after synthesis"
