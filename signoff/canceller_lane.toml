@@ -29,3 +29,58 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after synthesis"
+
+# Lane port budgets, from the top's budgets and the plan
+[[timing.port]]
+name = "dsp*"
+input_ns = [0.0, 0.46]
+
+[[timing.port]]
+name = "fe_code*"
+modes = ["func"]
+output_ns = [0.04, -0.04]
+against = "pin"
+
+[[timing.port]]
+name = "fe_code*"
+modes = ["shift"]
+output_ns = [-0.5, 0.0]
+
+[[timing.port]]
+name = "pi_fclk"
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "ripple_window*"
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "history_*"
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "bank_*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "stat_*"
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -28,10 +28,45 @@ model = ["sim/fakeram_256x128.sv"]
 name = "canceller_lane"
 lef = "build/canceller_lane/results/asap7/canceller_lane/base/canceller_lane.lef"
 gds = "build/canceller_lane/results/asap7/canceller_lane/base/6_final.gds"
-lib = { slow = "build/canceller_lane/views/canceller_lane_slow.lib", fast = "build/canceller_lane/views/canceller_lane_fast.lib" }
+lib = { slow = "build/canceller_lane/views/canceller_lane_slow.lib", typical = "build/canceller_lane/views/canceller_lane_typical.lib", fast = "build/canceller_lane/views/canceller_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after synthesis"
+
+# Port budgets in shift mode, as in functional mode, and of the scan ports
+[[timing.port]]
+name = "dsp*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "rs_data*"
+modes = ["shift"]
+input_ns = [0.6, 1.3]
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "fe*"
+modes = ["shift"]
+output_ns = [-0.5, 0.0]
+
+[[timing.port]]
+name = "pi_fclk*"
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]

@@ -1,0 +1,137 @@
+# Jitter canceller
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+
+# Flops map to DFFHQx4, which has no scan twin, unless it is barred here
+# The platform overwrites DONT_USE_CELLS from a design configuration.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+LANE = $(ORFS) DESIGN_CONFIG=flow/canceller_lane/config.mk WORK_HOME=build/canceller_lane
+TOP = $(ORFS) DESIGN_CONFIG=flow/jitter_canceller/config.mk WORK_HOME=build/jitter_canceller
+
+LANE_RESULTS = build/canceller_lane/results/asap7/canceller_lane/$(FLOW_VARIANT)
+LANE_REPORTS = build/canceller_lane/reports/asap7/canceller_lane/$(FLOW_VARIANT)
+TOP_RESULTS = build/jitter_canceller/results/asap7/jitter_canceller/$(FLOW_VARIANT)
+TOP_REPORTS = build/jitter_canceller/reports/asap7/jitter_canceller/$(FLOW_VARIANT)
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-report
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-report
+.PHONY: floorplan-files check-floorplan check-floorplan-catches ci-flow ci-flow-catches
+
+# Lane partition, stage by stage
+LANE_CONSTRAINTS = flow/canceller_lane/flow.sdc constraints/canceller_lane.tcl constraints/ocv.tcl
+
+# ORFS remakes the netlist when the RTL changes, but not when the settings
+# do: drop it then. The stage SDCs start from 1_synth.sdc, which a change
+# in a sourced constraint file does not renew either.
+$(LANE_RESULTS)/settings.stamp: flow/canceller_lane/config.mk
+	rm -f $(LANE_RESULTS)/1_*
+	mkdir -p $(LANE_RESULTS) && touch $@
+
+$(LANE_RESULTS)/constraints.stamp: $(LANE_CONSTRAINTS) $(LANE_RESULTS)/settings.stamp
+	rm -f $(LANE_RESULTS)/1_synth.odb $(LANE_RESULTS)/1_synth.sdc
+	touch $@
+
+lane-synth: $(LANE_RESULTS)/settings.stamp
+	$(LANE) synth
+
+lane-floorplan: $(LANE_RESULTS)/constraints.stamp
+	$(LANE) floorplan
+
+lane-place: $(LANE_RESULTS)/constraints.stamp
+	$(LANE) place
+
+lane-cts:
+	$(LANE) cts
+
+lane-route:
+	$(LANE) route
+
+lane-final:
+	$(LANE) finish
+
+# Lane abstract for the top: LEF, and Liberty one corner a session
+VIEW_STAGE ?= 6_final
+VIEW_DIR = build/canceller_lane/views
+
+lane-views:
+	$(LANE) run CORNERS=slow VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEW_DIR) \
+	  VIEW_SDC=flow/canceller_lane/abstract.sdc RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow
+	$(LANE) run CORNERS=typical VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEW_DIR) \
+	  VIEW_SDC=flow/canceller_lane/abstract.sdc RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_typical
+	$(LANE) run CORNERS=fast VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEW_DIR) \
+	  VIEW_SDC=flow/canceller_lane/abstract.sdc RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast
+
+# Top level, stage by stage
+TOP_CONSTRAINTS = flow/jitter_canceller/flow.sdc constraints/jitter_canceller.tcl constraints/ocv.tcl
+
+$(TOP_RESULTS)/settings.stamp: flow/jitter_canceller/config.mk
+	rm -f $(TOP_RESULTS)/1_*
+	mkdir -p $(TOP_RESULTS) && touch $@
+
+$(TOP_RESULTS)/constraints.stamp: $(TOP_CONSTRAINTS) $(TOP_RESULTS)/settings.stamp
+	rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
+	touch $@
+
+top-synth: $(TOP_RESULTS)/settings.stamp
+	$(TOP) synth
+
+top-floorplan: $(TOP_RESULTS)/constraints.stamp
+	$(TOP) floorplan
+
+top-place: $(TOP_RESULTS)/constraints.stamp
+	$(TOP) place
+
+top-cts:
+	$(TOP) cts
+
+top-route:
+	$(TOP) route
+
+top-final:
+	$(TOP) finish
+
+# Outlines and pin scripts from the synthesized netlists
+floorplan-files:
+	python3 scripts/floorplan.py \
+	  --lane-stat $(LANE_REPORTS)/synth_stat.txt --lane-netlist $(LANE_RESULTS)/1_2_yosys.v \
+	  $(if $(wildcard $(TOP_REPORTS)/synth_stat.txt),--top-stat $(TOP_REPORTS)/synth_stat.txt --top-netlist $(TOP_RESULTS)/1_2_yosys.v)
+
+# Slack, size and Vt mix of a stage at the slow corner
+REPORT_STAGE ?= 3_place
+lane-report:
+	$(LANE) run CORNERS=slow REPORT_STAGE=$(REPORT_STAGE) RUN_SCRIPT=flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)
+
+top-report:
+	$(TOP) run CORNERS=slow REPORT_STAGE=$(REPORT_STAGE) RUN_SCRIPT=flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)
+
+# Floorplan and scan targets on the placed levels
+check-floorplan:
+	python3 scripts/check_floorplan.py lane $(LANE_RESULTS)/3_place.odb --chains $(LANE_RESULTS)/scan_chains.txt
+	$(if $(wildcard $(TOP_RESULTS)/3_place.odb),python3 scripts/check_floorplan.py top $(TOP_RESULTS)/3_place.odb --chains $(TOP_RESULTS)/scan_chains.txt)
+
+# The check must reject a lane with a pin on the wrong edge
+check-floorplan-catches:
+	! python3 scripts/check_floorplan.py lane $(LANE_RESULTS)/3_place.odb \
+	  --edit tests/cases/lane_pin_on_east_edge.tcl > $(LANE_REPORTS)/check_floorplan_bad.log
+	grep -q "FAIL  every pin on its edge" $(LANE_REPORTS)/check_floorplan_bad.log
+	@echo "check-floorplan-catches: the misplaced pin was caught"
+
+# Lane flow through global placement, held to its constraints, macros and
+# supplies, and to the floorplan and scan targets
+ci-flow: $(LANE_RESULTS)/constraints.stamp
+	$(LANE) $(LANE_RESULTS)/3_3_place_gp.odb
+	$(LANE) run CORNERS=slow CI_STAGE=3_3_place_gp RUN_SCRIPT=flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+	python3 scripts/check_floorplan.py lane $(LANE_RESULTS)/3_3_place_gp.odb --chains $(LANE_RESULTS)/scan_chains.txt
+
+# The CI checks must reject constraints with an unmatched name and unconstrained endpoints
+ci-flow-catches:
+	! $(LANE) run CORNERS=slow CI_STAGE=3_3_place_gp FLOW_SDC=tests/cases/lane_flow_bad.sdc \
+	  RUN_SCRIPT=flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_bad > $(LANE_REPORTS)/ci_checks_bad.log 2>&1
+	grep -q "ci: FAIL  every SDC object query matches" $(LANE_REPORTS)/ci_checks_bad.log
+	grep -q "ci: FAIL  check_setup" $(LANE_REPORTS)/ci_checks_bad.log
+	@echo "ci-flow-catches: the bad constraints were caught"
