@@ -135,3 +135,49 @@ ci-flow-catches:
 	grep -q "ci: FAIL  every SDC object query matches" $(LANE_REPORTS)/ci_checks_bad.log
 	grep -q "ci: FAIL  check_setup" $(LANE_REPORTS)/ci_checks_bad.log
 	@echo "ci-flow-catches: the bad constraints were caught"
+
+# Reference model, bench and mutants
+.PHONY: model-test bench lane-function top-function pictures ci ci-function ci-layout early
+
+model-test:
+	python3 model/selftest.py
+
+bench:
+	signoff run signoff/jitter_canceller.toml --only lock,design,bench --out build/signoff/top_bench
+
+lane-function:
+	signoff run signoff/canceller_lane.toml --only lock,design,bench,mutants -j 3 --out build/signoff/lane_function
+
+top-function:
+	signoff run signoff/jitter_canceller.toml --only lock,design,bench,mutants -j 3 --out build/signoff/top_function
+
+# Constraints and taps of both levels on what CI builds
+early:
+	signoff run signoff/canceller_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff/lane_early
+	signoff run signoff/jitter_canceller.toml --early $(TOP_RESULTS)/1_2_yosys.v \
+	  -D lane_views=$(VIEW_DIR) --out build/signoff/top_early
+
+# Layout pictures of the placed levels
+PICTURE_STAGE ?= 3_place
+pictures:
+	mkdir -p build/pictures
+	PICTURE_ODB=$(LANE_RESULTS)/$(PICTURE_STAGE).odb PICTURE_DUMP=build/pictures/lane.txt \
+	  openroad -exit -no_init flow/scripts/picture_dump.tcl
+	PICTURE_ODB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb PICTURE_DUMP=build/pictures/top.txt \
+	  openroad -exit -no_init flow/scripts/picture_dump.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/lane.txt runs/canceller_lane_$(PICTURE_STAGE).png --width 300
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/top.txt runs/jitter_canceller_$(PICTURE_STAGE).png --width 900
+
+# Continuous integration: function checks beside the lane's layout
+ci-function: model-test lane-function top-function
+
+ci-layout:
+	$(MAKE) ci-flow
+	$(MAKE) lane-place
+	$(MAKE) check-floorplan check-floorplan-catches ci-flow-catches
+	$(MAKE) lane-views VIEW_STAGE=3_place
+	$(MAKE) top-synth
+	$(MAKE) early
+
+ci:
+	$(MAKE) -j 2 ci-function ci-layout

@@ -3,6 +3,11 @@ include = "signoff/jitter_canceller.limits.toml"
 design = "designs/jitter_canceller.json"
 patience = 4
 
+# Where the lane's layout and timing views come from
+[vars]
+lane_results = "build/canceller_lane/results/asap7/canceller_lane/base"
+lane_views = "build/canceller_lane/views"
+
 [files]
 synth = "build/jitter_canceller/results/asap7/jitter_canceller/base/1_2_yosys.v"
 odb = "build/jitter_canceller/results/asap7/jitter_canceller/base/6_final.odb"
@@ -26,9 +31,9 @@ model = ["sim/fakeram_256x128.sv"]
 
 [[macro]]
 name = "canceller_lane"
-lef = "build/canceller_lane/results/asap7/canceller_lane/base/canceller_lane.lef"
-gds = "build/canceller_lane/results/asap7/canceller_lane/base/6_final.gds"
-lib = { slow = "build/canceller_lane/views/canceller_lane_slow.lib", typical = "build/canceller_lane/views/canceller_lane_typical.lib", fast = "build/canceller_lane/views/canceller_lane_fast.lib" }
+lef = "$lane_results/canceller_lane.lef"
+gds = "$lane_results/6_final.gds"
+lib = { slow = "$lane_views/canceller_lane_slow.lib", typical = "$lane_views/canceller_lane_typical.lib", fast = "$lane_views/canceller_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

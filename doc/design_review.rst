@@ -1,0 +1,216 @@
+Design review
+=============
+
+Each row is a fault shown on a concrete case, with the fix now in the
+design and the test or run that covers it. Rows R1 to R10 come from the
+review of the architecture, rows R11 to R15 from the review of the plan
+that followed.
+
+Architecture
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Only pi_fclk passed through an XOR2, so every code bit led its clock
+       edge by the XOR2 delay alone, 39 to 51 ps at SS with OCV and 19 to
+       21 ps at FF, outside ±40 ps and different at each corner. The
+       falling-edge toggle needed an inverter, and the check used the
+       falling edge, while the front end samples on the rising edge 500 ps
+       later. The DFFLQN and DFFHQN difference (about 11 ps at SS) and the
+       duty-cycle distortion went unchecked.
+     - Every fe_code bit leaves through the same flop, XOR2 and buffer
+       types as pi_fclk, on the same lane_clk leaf net. The falling-edge
+       toggle is a DFFLQN without an inverter. The code is timed against
+       the pi_fclk rising edge at SS and FF.
+     - signoff slack on the fe ports at both levels and the project's
+       code-to-clock skew script on all eight lanes at SS and FF, neither
+       run yet. The trial tree (run lane-cts-trial) misses the window,
+       which stays open.
+   * - R2
+     - high
+     - The kit's SRAM models OR a written word into the old one. The clear
+       after reset left unknown words unknown, the first swap loaded
+       unknown taps and fe_code went unknown. A tap written 0x0012 and
+       then 0x0009 read back 0x001B.
+     - The project models each macro itself, with plain overwrite, read
+       data one cycle after the address and unknown contents at power-up,
+       and names the model at both levels.
+     - Bench run +test=swaps writes one tap twice and zero over all ones,
+       then reads both back. signoff gatesim from random and all-ones
+       starts is not run yet.
+   * - R3
+     - high
+     - A lane's history read fetched the word at its own D, one word late.
+       With D = 104 and lane 0 reading at cycle 1601, word 93 came back,
+       while from cycle 1608 the newest tap needed sample 1504 of word 94,
+       which arrived at about cycle 1620. For 12 cycles of every frame
+       some taps had no history sign, whatever D was.
+     - Each read runs one word ahead, and the lane keeps three words (48
+       signs). The load timing is fixed to the edge, and D_min is derived
+       from the slot schedule.
+     - Bench run +test=delay: D = 64 to 79 on lane 0 and three large D on
+       other lanes, every code checked against the bench's reference of
+       the lane rules.
+   * - R4
+     - high
+     - The latency table counted both FIFOs empty. With rs_clk fast the
+       ripple FIFO sits at its high mark, and with lane_clk slow the code
+       FIFO does. With half-full marks the latency came to 26 to 29
+       cycles, and even the narrowest slip-free marks gave 22.7, which
+       left about 1.3 of the 5 spare cycles claimed.
+     - Fixed marks (ripple FIFO drops above 4 samples, code FIFO above 2
+       codes), the ripple FIFO written straight from the pins, the window
+       broadcast in one stage, and the table recounted at ±200 ppm with
+       both FIFOs at their drop marks.
+     - FIGURE ripple_latency_cycles from bench run +test=workload, at
+       nominal rates and at rs_clk +200 ppm with lane_clk -200 ppm, held
+       to 24 by a sign-off goal (16.48 in run bench-rtl-1).
+   * - R5
+     - high
+     - core_rst_n was synchronized separately in the top and in each lane.
+       Within 100 ps of skew lane 3 could leave reset one cycle before
+       controller 3, request bin 39 while the controller was still in
+       reset, and then wait forever or load unknown SRAM data.
+     - One synchronizer at the top and equal register stages to every
+       core_clk unit. A swap request is held until granted, and bank_ready
+       stays low through reset and the SRAM clear.
+     - Bench run +test=bins_reset releases core_rst_n with lanes in
+       non-zero bins and mid-swap, and checks that each first swap
+       completes with cleared taps.
+   * - R6
+     - high
+     - The ring handshake kept its toggles across a reset of one side. A
+       core reset alone after a completed write replayed the write. A ring
+       reset alone with a read pending gave the next access the old read
+       data, and the core ran an access that nobody had sent.
+     - A reset of either side clears both sides of the handshake through
+       synchronized crossing resets. While the core side is in reset the
+       node answers with status 0x01.
+     - Bench runs +test=resets (core reset alone after completed writes,
+       ring reset with a read or write pending) and +test=reset_sweep_core
+       and +test=reset_sweep_io (an access in the first cycle after each
+       reset ends).
+   * - R7
+     - medium
+     - A ring write to the bin that a lane held in its registers was
+       acknowledged and then overwritten by the next write-back. A ring
+       read of that bin returned the taps of the last swap, not the live
+       ones.
+     - A read of the held bin first flushes the live taps into the SRAM,
+       and a write to it goes to the lane's tap register. The interface
+       specification gives the outcome of every access.
+     - Bench run +test=swaps: ring reads and writes of the held bin
+       during adaptation and swept across each cycle of a swap.
+   * - R8
+     - medium
+     - The outlines were sized from synthesized area at 58% and 52%. Scan
+       alone took the lane to 61.5%, and the growth measured on this kit
+       (8 to 24%) to 66 to 76%. The top's SRAM inputs also needed about
+       210 um² of hold buffers.
+     - Utilization is measured on the placed design after the tree and
+       repair. Outlines are sized from the scan netlist area times the
+       measured growth, plus the SRAM hold buffers.
+     - make check-floorplan (scripts/check_floorplan.py) on the placed
+       design of each level; utilization after the tree and repair is
+       measured at the clock tree stage, not run yet.
+   * - R9
+     - medium
+     - With 1% of the static drop for the lane and 2% for the top, a top
+       at about 1.7 W/mm² fed at single bump points read about 2.9%, while
+       a lane used about 0.2%.
+     - 0.5% for the lane and 2.5% for the top. Each bump is given as feed
+       points over its pad footprint on the M9 straps.
+     - signoff ir at both levels, not run yet.
+   * - R10
+     - low
+     - The lane's north edge carries about 470 pins on about 43 um, which
+       fits on M5 alone only at under two tracks a pin.
+     - The north pins alternate between M3 and M5, four tracks a pin on
+       each layer.
+     - make check-floorplan checks the pin layers. Global route of the
+       lane without overflow at its edges is not run yet.
+
+Plan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R11
+     - medium
+     - The lane froze and copied its taps as soon as it saw a new bin,
+       while its controller could still be finishing a ring write to the
+       held bin. A write that reached the tap register after the copy
+       never reached the write-back, so the old value went into the SRAM
+       and the acknowledged write was lost.
+     - The controller grants the swap (bank_grant) and serves a waiting
+       ring access first. The lane copies at G + 1, and the last live
+       write reaches its tap at G at the latest.
+     - Bench run +test=swaps sweeps ring writes from 6 cycles before to 16
+       after a swap request and reads every written tap back.
+   * - R12
+     - high
+     - The step ``e >>> mu`` rounds towards minus infinity, so e = -1 at
+       mu = 4 gives -1 while e = +1 gives 0. A zero-mean error then has a
+       negative mean step, and wherever the history sign has a non-zero
+       mean the taps walk off until they saturate.
+     - The step is ``sign(e) * (|e| >> mu)``, registered in the stage
+       before the one-cycle update.
+     - Bench run +test=delay: constant ripple outside the dead zone and
+       a zero-mean alternating error at mu = 1 leave the taps unchanged.
+       The reference model's self-test shows the same case failing with
+       the truncating shift.
+   * - R13
+     - high
+     - Resets were asserted asynchronously into running domains. A reset
+       of one side in mid-transfer cleared a Gray pointer or toggle at an
+       arbitrary point of the other side's cycle, which could sample
+       several bits changing at once and act on a false fill or a false
+       acknowledge. The synchronizers also needed flops with an
+       asynchronous clear, which the kit's scan flops lack.
+     - Every reset is synchronized on both edges and used synchronously.
+       At each crossing the core side waits, its crossing reset holding
+       until the leading side's crossing reset has been released.
+       Minimum low times are 40 ns (core), 30 ns (ring), 6 ns (rs) and
+       3 ns (lane).
+     - Bench runs +test=reset_sweep_io and +test=reset_sweep_core: each
+       reset alone and all together at its minimum length, swept across
+       the cycles of a transfer, with an access in the first cycle after
+       each reset ends. signoff crossings is not run yet.
+   * - R14
+     - medium
+     - The lane froze when it requested a swap. A ring read of the held
+       bin that had just started kept the controller busy with its flush
+       and four write-back words for about nine cycles, and the frozen
+       lane waited through them, so the pause passed the 10-cycle limit.
+     - The lane adapts until it captures bank_grant and is frozen only at
+       G + 1 to G + 6, six cycles, however long the request waited. The
+       controller serves at most one waiting access before the swap.
+     - Bench run +test=swaps sweeps swap requests from 8 cycles before to
+       14 after ring reads of the same lane. FIGURE swap_pause_cycles from
+       +test=workload, held to 10 by a sign-off goal (6 in run
+       bench-rtl-1).
+   * - R15
+     - high
+     - The floorplan turned each 256x64 SRAM by 90 degrees to lie flat in
+       a 29 um strip. In the kit's FinFET process fins and gates run one
+       way only, so a macro turned by 90 degrees cannot be built, even
+       though its LEF symmetry lets the tools place it.
+     - SRAMs are placed upright only (R0, R180, MX, MY). The strip is
+       redrawn at 45.36 um to hold the 42 um SRAM height.
+     - make check-floorplan checks macro orientation on each placed level.

@@ -1,0 +1,945 @@
+Jitter canceller
+================
+
+The jitter canceller removes supply-ripple jitter from the eight
+recovered-clock phase codes of an octal 112G PAM4 receiver. A sensor ADC
+delivers the supply ripple as 8-bit samples. Each lane predicts the phase
+error that the ripple will cause with an adaptive FIR filter over the
+latest samples, subtracts the prediction from the CDR base code and sends
+the corrected code to its phase interpolator with a forwarded clock. The
+taps depend on the interpolator phase, so each lane keeps 64 tap sets, one
+for each phase bin, and holds the set of its current bin in registers.
+
+The design has two levels in the ASAP7 kit. The lane partition
+``canceller_lane`` is hardened once and placed eight times as ``u_lane0``
+to ``u_lane7``. The top ``jitter_canceller`` holds the shared ripple path,
+the nine SRAMs, the eight tap-bank controllers and the register ring node.
+The core clock and the lane clocks run at 1.0 GHz, rs_clk at 500 MHz and
+ring_clk at 100 MHz. What you see at the ports and through the ring is given in the
+interface specification, to which this document refers by section title.
+
+Size
+----
+
+``TAPS``, the number of taps per bin, sets the size of a lane. It is the
+lane's parameter default, never an instance override. You set it at the
+first synthesis to the value from 12 to 16 that comes nearest the planned
+cell counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Planned
+   * - TAPS
+     - 16, the nearest to the planned lane size (18,812 cells after synthesis; 15,053 at TAPS = 12)
+   * - cells of one lane
+     - 23,000 (18,376 placed, run lane-place-1)
+   * - cells of the top's own logic
+     - 12,000 (17,525 placed, run top-place-1)
+   * - cells as placed, eight lanes and the top
+     - 196,000 (164,533 placed)
+   * - SRAMs
+     - eight fakeram_256x64 (tap banks), one fakeram_256x128 (history)
+
+The SRAM timing views are typical only (0.7 V, 25 C), so every path
+through an SRAM carries a 10% derate and its figures are estimates. The
+project's simulation models of both macros overwrite a word on a write,
+return read data one cycle after the address and start with unknown
+contents. They are named as the macros' models at both levels.
+
+Lane
+----
+
+The lane is one core_clk pipeline with a short lane_clk tail. Its edges
+``t`` are those at which the port registers capture their inputs, as in
+Lane function of the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - port registers
+     - core_clk
+     - capture every lane input: votes, base code, ripple window, history
+       word with its load and phase, bank group, configuration and the
+       core reset
+   * - vote_sum
+     - core_clk
+     - counts the up and down votes of the 56 ternary votes and forms the
+       phase error e (-56 to +56)
+   * - ripple_fir
+     - core_clk
+     - multiplies the window samples by the taps, reduces the products in
+       carry-save form, rounds and clamps the sum to the prediction P
+   * - tap_adapt
+     - core_clk
+     - holds the taps and the write-back register, forms the step s and
+       updates every tap in one cycle, takes swap loads and live writes
+   * - history_window
+     - core_clk
+     - turns each history word into ternary signs with the dead zone,
+       keeps three words (48 signs) and selects the signs of each update
+   * - bin_tracker
+     - core_clk
+     - finds the bin of the base code with hysteresis, requests swaps,
+       runs the freeze, copy and loads after the grant, counts swaps
+   * - code_path
+     - core_clk
+     - forms ``c = (B - P) mod 256`` and writes it into the code FIFO
+   * - code_fifo
+     - core_clk, lane_clk
+     - eight-entry asynchronous FIFO with a Gray write pointer, whose read
+       side repeats or drops a code at its marks and counts slips
+   * - forwarded_clock
+     - lane_clk
+     - the fe_code flops and the two toggle flops of pi_fclk, in kit cells
+   * - reset synchronizers
+     - lane_clk, core_clk
+     - synchronize lane_rst_n and the crossing resets of the code FIFO
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Error path
+     - Prediction path
+   * - t
+     - port register captures the votes V[t]
+     - port registers capture B[t] and the window X[t]
+   * - t + 1
+     - partial up and down counts
+     - FIR stage 1, the TAPS products of X[t] and W[t]
+   * - t + 2
+     - phase error e[t]
+     - FIR stage 2, carry-save reduction to two vectors
+   * - t + 3
+     - step ``s[t] = sign(e) * (|e| >> mu)``
+     - FIR stage 3, final add, rounding and clamp to P[t]
+   * - t + 4
+     - every tap updated with s[t]
+     - c[t] written into the code FIFO
+
+The two paths are independent. The update uses the step, not the
+prediction, so the FIR depth does not enter the adaptation loop. Each tap
+updates in one cycle from its register through the adder, the saturation
+and the load selector back to its register. At one edge a live write takes
+precedence over a swap load, and both over the update.
+
+The FIR is split into three stages of about 12 to 14 gate levels, so that
+it closes at 1 GHz at SS with the SLVT share under 25%. With TAPS = 16 a
+product of an 8-bit sample and a 16-bit tap fits 24 bits, and the sum of
+16 products with the rounding constant 2^15 fits 28 bits. Stage 3 keeps
+bits 27 to 16 and clamps them to -128 to 127.
+
+history_window shifts the signs of a loaded word into its buffer at the
+edge after the port register captures it. The update two edges after the
+load is the first that uses them. For the update at edge ``L + 2 + i``
+after a load at L, tap k takes buffer position ``16 + history_phase + i -
+k``. For i and k from 0 to 15 this spans positions 1 to 46 of the 48.
+
+Code FIFO and front end
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The code register of stage 4 is the code FIFO's storage. Code c[t] is
+written into the entry at the write pointer at edge t + 4, and the Gray
+write pointer advances at the same edge. The read side on lane_clkN sees
+the pointer through a two-flop synchronizer, acts on the fill as in Code
+FIFO and slips of the interface specification and loads the chosen code
+into the fe_code flops. The write side writes every cycle and never reads
+the read pointer, which therefore does not cross.
+
+At its drop mark the read side sees at most 3 codes, and up to 3 more are
+written while the pointer crosses. At most 6 of the 8 entries are
+therefore in use. The repeat and drop counters count in Gray code on
+lane_clk and reach stat_repeats and stat_drops through two-flop
+synchronizers.
+
+forwarded_clock holds the eight fe_code flops and the two toggle flops of
+pi_fclk, so that code and clock leave through identical cells. Its
+structure and timing are given under Clocks and modes.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - core reset
+     - core_clk
+     - synchronizes core_rst_n once, registers it once for the lanes and
+       twice for the top's own units
+   * - ripple_receiver
+     - rs_clk
+     - writes rs_data from the pins into the ripple FIFO storage at the
+       capture edge and advances the Gray write pointer
+   * - ripple_fifo
+     - rs_clk, core_clk
+     - eight words of two samples, whose read side sends one sample each
+       core_clk cycle, repeats or drops at its marks and counts slips
+   * - delay_line
+     - core_clk
+     - delays the samples by ALIGN cycles (0 to 63) and loads the window
+       register, whose TAPS samples are broadcast to the eight lanes
+   * - ripple_history
+     - core_clk
+     - collects aligned samples into 16-sample words, writes them into
+       the 256x128 SRAM and reads one word for each lane in its slot of a
+       16-cycle frame, serves HIST reads
+   * - tap_bank (8)
+     - core_clk
+     - one 256x64 SRAM and its controller for each lane: the clear after
+       reset, bin swaps, flushes, live writes and ring accesses
+   * - ring_node
+     - ring_clk, core_clk
+     - ring link on ring_clk, register file and access sequencer on
+       core_clk, toggle handshake between them
+
+Ripple capture and FIFO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ripple FIFO storage (eight words of 16 bits) sits beside the rs pins
+and is written from rs_data at the rs_clk capture edge, which also
+advances the Gray write pointer. No receive register stands in front of
+it, which saves a stage of latency. The read side sees the write pointer
+through a two-flop core_clk synchronizer, counts the fill in samples and
+at every edge repeats, sends or drops as in Ripple FIFO and slips of the
+interface specification. The chosen sample goes into the FIFO output
+register. As in the code FIFO, the read pointer does not cross.
+
+At the drop mark the read side sees at most 5 samples, and up to two more
+words (4 samples) arrive while the pointer crosses. At most 9 samples, or
+5 of the 8 words, are therefore in use.
+
+Delay line and window
+~~~~~~~~~~~~~~~~~~~~~
+
+The delay line is a 63-stage shift register of samples with a selector.
+For ALIGN = 0 the selector passes the FIFO output register, and for ALIGN
+= a it takes stage a. The window register takes the selected sample d[n]
+as its sample 0 and shifts the older samples along, so that it holds the
+TAPS newest aligned samples. It sits in the middle of the strip and drives
+the port registers of all eight lanes in one cycle, about 700 ps at SS to
+the far lanes. The path from the FIFO output register through the
+selector into the window register is one stage. The history
+collector takes the same d[n] at the same edge, so the history and the FIR
+window hold the same aligned stream.
+
+History
+~~~~~~~
+
+The history SRAM holds 4,096 aligned samples as 256 words of 16, as in
+History bus of the interface specification. The collector gathers the 16
+samples of a word as they enter the window. At the edge after the last
+one the word moves into the SRAM write register, and the SRAM writes it at
+the next edge. The SRAM then serves a frame of 16 edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - SRAM access
+   * - 0
+     - write of the word just collected (w')
+   * - 1 to 8
+     - read of one word for lane ``slot - 1``
+   * - 9
+     - read for a waiting HIST access of the ring
+   * - 10 to 15
+     - idle
+
+A slot is the SRAM edge at which the access happens. The read address is
+registered one edge earlier. The SRAM output register, a repeater register
+in the middle of the strip and the lane's port register follow, so that
+every lane captures its word three edges after its slot, with
+history_load and history_phase through matching registers.
+
+Two pipeline depths set the schedule:
+
+- ``P_w``, the edges from the window register taking the last sample of a
+  word to the SRAM writing it, planned as 2 (write register, SRAM),
+- ``P_r``, the edges from the SRAM reading a word to the lane capturing
+  it, planned as 3 (output register, repeater, port register).
+
+Number the core_clk edges so that the window register takes sample n at
+edge n. A lane's port register holds that sample after edge n + 1, so
+``n(t) = t - 1``. For the frame that writes word w', slot 0 is edge ``F =
+16w' + 15 + P_w``. Lane N reads at ``R = F + N + 1`` and captures the word
+at ``L = R + P_r``. The newest sample of the lane's slice at the update
+``L + 2`` is, as in History bus timing of the interface specification::
+
+   m = n(L - 2) - D = 16w' + 13 + P_w + P_r + N - D
+
+and the word loaded at L is ``w = floor(m / 16) + 1``, one word ahead of
+m. The word must already be in the SRAM, ``w <= w'``, which holds for ``m
+<= 16w' - 1``, that is for ``D >= 14 + P_w + P_r + N``. Lane 7 sets the
+bound::
+
+   D_min = 21 + P_w + P_r = 26
+
+The word must also not yet be overwritten, ``w >= w' - 255``, which holds
+for ``D <= 4,109 + P_w + P_r + N``. That is above the largest value of the
+12-bit DELAY register, so every D from D_min to 4,095 is supported. The
+reset value 64 is 38 cycles above D_min.
+
+After a core reset the history sends a lane no load until the word it
+needs has been written since the reset. A HIST read takes slot 9 of the
+next frame. The sample index selects the word and the byte in it.
+
+Tap banks and bin swap
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each tap bank is one 256x64 SRAM with its controller beside it in the
+strip, above its lane. Bin b holds words 4b to 4b + 3. The controller
+registers the SRAM address, control and write data, and registers the
+SRAM read data before using it, because the SRAM clock-to-output is 218 ps
+typical and 240 ps with the derate. After a core reset it writes zero into
+all 256 words, one a cycle, and then raises bank_ready.
+
+A controller does one thing at a time. When idle it takes a waiting ring
+access first and a pending swap next, and a swap runs to its last
+write-back before anything else starts. The lane keeps adapting until it
+captures the grant, so a request that waits behind a ring access adds no
+pause. The table gives the swap from both sides. The lane column is that
+of Bin swap in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Controller registers
+     - SRAM
+     - Lane
+   * - G - 1
+     - bank_grant, read of new word 0
+     -
+     -
+   * - G
+     - read of word 1
+     - reads word 0
+     - captures bank_grant, adapts
+   * - G + 1
+     - word 0 on bank_rdata with bank_rvalid, read of word 2
+     - reads word 1
+     - copies the taps to the write-back register, frozen
+   * - G + 2
+     - word 1, read of word 3, bank_wnext
+     - reads word 2
+     - captures word 0, frozen
+   * - G + 3
+     - word 2, write of old word 0, bank_wnext
+     - reads word 3
+     - loads word 0, captures word 1, frozen
+   * - G + 4
+     - word 3, bank_wnext
+     - writes old word 0
+     - loads word 1, captures word 2, frozen
+   * - G + 5
+     - write of old word 1, bank_wnext
+     -
+     - loads word 2, captures word 3, frozen
+   * - G + 6
+     - write of old word 2
+     - writes old word 1
+     - loads word 3, frozen
+   * - G + 7
+     - write of old word 3
+     - writes old word 2
+     - adapts with the new taps
+   * - G + 8
+     -
+     - writes old word 3
+     -
+
+The controller takes old word 0 from bank_wdata at G + 3, when the SRAM
+reads are done, and words 1 to 3 at the edge after the lane shows each of
+them. The lane captures the four bank_wnext at G + 3 to G + 6, so its swap
+has ended once it has loaded word 3. The swap pause is the six frozen edges G + 1 to G + 6,
+four cycles inside the 10-cycle limit, and it does not depend on how long
+the request waited. The controller is busy for ten edges, G - 1 to G + 8.
+
+A live write to the held bin that the controller registers at G - 2 at the
+latest reaches its tap at G, so the copy at G + 1 holds it and no
+acknowledged write is lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring access
+     - Controller sequence
+     - Edges
+   * - read, bin not held
+     - address, SRAM read, read data register
+     - 3
+   * - write, bin not held
+     - read as above, merged word registered, SRAM write
+     - 5
+   * - read, held bin
+     - bank_flush, copy at F + 1, four write-backs as in a swap, tap taken
+       from the written word
+     - 10
+   * - write, held bin
+     - live write registered at X - 1, lane captures at X, tap takes the
+       value at X + 1, and the next write-back refreshes the SRAM
+     - 2
+
+Ring node
+~~~~~~~~~
+
+The ring link on ring_clk collects the five request bytes, loads command,
+address and write data into held registers and flips the request toggle.
+The core side sees the toggle through a two-flop synchronizer, runs the
+access, loads status and read data into held registers and flips the
+acknowledge toggle. The ring link sees that toggle through its own
+synchronizer and sends the three response bytes. A register access takes
+one core_clk cycle. A HIST read waits for slot 9, and a tap access waits
+until its controller is idle with bank_ready high. While the core side is
+in reset the ring link answers a request with status 0x01 by itself.
+
+Latency
+-------
+
+The bound is 24 core_clk cycles from a ripple sample at the pins to the
+first code at the pins that uses it, at ALIGN = 0. The worst case comes
+with rs_clk fast and lane_clk slow against core_clk. The ripple FIFO then
+settles at its drop mark (fill seen up to 5, drop above 4 samples) and the
+code FIFO at its own (fill seen up to 3, drop above 2 codes). The table
+counts that case at rs_clk +200 ppm and lane_clk -200 ppm, with the worst
+synchronizer phase and a metastable first sample at each crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Total
+   * - sample valid at the pins (700 ps ahead of the rs_clk edge) to the
+       edge that writes it and advances the write pointer
+     - 0.7
+     - 0.7
+   * - write pointer through the core_clk synchronizer, with phase
+     - 3
+     - 3.7
+   * - read edges until the later sample of its word is sent into the FIFO
+       output register, the fourth edge at fill 5 (one dropped, three sent
+       before it)
+     - 4
+     - 7.7
+   * - selector at ALIGN = 0 into the window register
+     - 1
+     - 8.7
+   * - lane port register
+     - 1
+     - 9.7
+   * - FIR stages 1 to 3
+     - 3
+     - 12.7
+   * - code subtraction, written into the code FIFO
+     - 1
+     - 13.7
+   * - write pointer through the lane_clk synchronizer, with phase
+     - 3
+     - 16.7
+   * - read edges until the code is loaded into the fe_code flops, the
+       second edge at fill 3 (one dropped, one sent before it)
+     - 2
+     - 18.7
+   * - lane_clk insertion (600 ps at most) and clock-to-output through the
+       flop, XOR2 and buffer
+     - 0.7
+     - 19.4
+
+The five lane_clk cycles at -200 ppm add 1 ps. The total is 19.4 cycles, which leaves a reserve of 4.6 cycles. A stage added later is paid
+from the reserve, and this table is then recounted. The testbench
+measures the latency (FIGURE ripple_latency_cycles) at nominal rates and
+at rs_clk +200 ppm with lane_clk -200 ppm, against a sign-off goal of 24.
+The measured figure normally stays below the table's, which takes the
+worst phase at both crossings at once.
+
+Resets
+------
+
+Every reset pin is synchronized on both edges by a two-flop synchronizer
+(sync_2ff) into each clock that it reaches, and functional flip-flops use
+the result synchronously. Nothing is reset asynchronously, which also
+suits the ASAP7 scan flops, since they have no asynchronous reset.
+
+core_rst_n is synchronized once at the top. The top registers it once and
+drives the core_rst_n port of every lane, where the port register captures
+it. The top's own core_clk units take it after two register stages, so
+every core_clk unit leaves reset in the same cycle. lane_rst_nN is
+synchronized inside lane N, rs_rst_n and ring_rst_n at the top.
+
+Crossings
+~~~~~~~~~
+
+At each crossing core_clk is the waiting side. The leading side is
+cleared first, and the waiting side leaves reset only after the leading
+side has been released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Leading side and its crossing reset
+     - Waiting side and its crossing reset
+   * - ring handshake
+     - ring side: ring reset, or core reset synchronized into ring_clk
+     - core side: core reset, or the ring crossing reset synchronized
+       into core_clk
+   * - ripple FIFO
+     - write side: rs reset, or core reset synchronized into rs_clk
+     - read side: core reset, or the rs crossing reset synchronized into
+       core_clk
+   * - code FIFO and slip counters of lane N
+     - read side and counters: lane reset, or core reset synchronized
+       into lane_clkN
+     - write side and count synchronizers: core reset, or the lane
+       crossing reset synchronized into core_clk
+
+Two rules complete the scheme. First, because flops use resets
+synchronously, the reset that a side sends across changes one cycle of its
+clock before the pointer or toggle that it clears. A side that sees both
+change at the same edge gives the reset precedence and does not act on a
+pointer that jumps back to zero. Second, the write pointer of a code FIFO
+belongs to the waiting side, and a lane reset of 3 ns can end before the
+cleared pointer has come back across. After its own crossing reset the
+read side therefore also waits until it has seen the write side's
+crossing reset, synchronized into lane_clk, asserted and released. Until
+then it holds 0 and counts nothing.
+
+One reset alone
+~~~~~~~~~~~~~~~
+
+The effect of each reset alone at the ports is given in Resets of the
+interface specification. Inside, it runs as follows.
+
+core_rst_n clears every core_clk unit in the same cycle. Through the
+crossing resets it also clears the ring side of the handshake, the write
+side of the ripple FIFO and the read side of every code FIFO. The core
+sides stay in reset until those sides have been released. Each controller
+then clears its SRAM in 256 cycles and raises bank_ready, and each lane
+holds bin 0 with zero taps and adapts after its third history load.
+
+ring_rst_n clears the ring link and the ring side of the handshake. The
+core side of the handshake follows through the crossing reset and drops
+an access in flight. The register file and all other core_clk logic keep
+running.
+
+rs_rst_n clears the write side of the ripple FIFO and, through the
+crossing reset, its read side, which sends 0 until the first word after
+the release arrives. The delay line, the history and the lanes run on.
+
+lane_rst_nN clears the read side of lane N's code FIFO, its slip counters,
+fe_code and pi_fclk, and through the crossing reset the FIFO's write side.
+The lane's datapath keeps adapting.
+
+Resets released together are safe in either order, because every waiting
+side waits for its leading side.
+
+Minimum low times
+~~~~~~~~~~~~~~~~~
+
+A reset must be seen low at two clean edges of every clock that samples
+it, so that its synchronized copy clears each stage on two edges and no
+single metastable sample decides whether a side was reset. A low time of
+three periods always holds two edges outside the setup and hold window of
+the first synchronizer stage, with most of a period to spare. The spare
+also covers the ±200 ppm of the clocks. The waiting core side needs no
+extra time, because it is held by the leading side's crossing reset for
+as long as that lasts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Slowest clock that samples it
+     - Derivation
+     - Minimum low time
+   * - lane_rst_nN
+     - lane_clkN, 1 ns
+     - three periods
+     - 3 ns
+   * - rs_rst_n
+     - rs_clk, 2 ns
+     - three periods
+     - 6 ns
+   * - ring_rst_n
+     - ring_clk, 10 ns
+     - three periods
+     - 30 ns
+   * - core_rst_n
+     - ring_clk, 10 ns, behind the core synchronizer
+     - three periods plus one core_clk cycle, 31 ns
+     - 40 ns
+
+core_rst_n reaches rs_clk, ring_clk and the lane clocks only as its
+core-synchronized copy, which starts and ends on core_clk edges and can be
+one core_clk cycle shorter than the pin pulse. For ring_clk that needs 31
+ns, and the specified 40 ns keeps about one ring_clk period in hand.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Function period
+     - Shift period
+     - Logic
+   * - core_clk
+     - core_clk pin
+     - 1.0 ns
+     - 10 ns
+     - lane datapaths, top datapath, tap banks, ring register file
+   * - lane_clkN
+     - lane_clkN pin (lane: lane_clk)
+     - 1.0 ns
+     - 10 ns
+     - code FIFO read side, slip counters, forwarded_clock
+   * - pi_fclkN
+     - generated on the pi_fclkN port from lane_clkN
+     - 1.0 ns
+     - 10 ns
+     - none, it is the forwarded clock
+   * - rs_clk
+     - rs_clk pin
+     - 2.0 ns
+     - 10 ns
+     - ripple capture, ripple FIFO write side
+   * - ring_clk
+     - ring_clk pin
+     - 10 ns
+     - 10 ns
+     - ring link
+
+The source clocks are asynchronous to each other. Setup uncertainty is
+30 ps and hold uncertainty 8 ps in both modes. The mode ``func`` is timed
+at SS (0.63 V, 100 C) with 5% OCV and checked for hold at FF as well. The
+mode ``shift`` has scan_en high and every clock at 100 MHz. Each mode has
+its own SDC, arranged by clock and interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Scheme
+   * - ripple FIFO
+     - rs_clk to core_clk
+     - Gray write pointer through two flops, storage held until read
+   * - code FIFO of lane N
+     - core_clk to lane_clkN
+     - Gray write pointer through two flops, storage held until read
+   * - slip counters of lane N
+     - lane_clkN to core_clk
+     - Gray counts through two flops
+   * - ring handshake
+     - ring_clk to core_clk and back
+     - toggle request and acknowledge through two flops each, address
+       and data held
+   * - resets
+     - pins and crossing resets to every clock they reach
+     - two-flop synchronizers
+
+Every crossing path has a set_max_delay of 1.0 ns and a false path for
+hold, each with its written reason. The bound keeps the bits of a pointer,
+count or held word within one destination period of each other.
+
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+pi_fclkN has the frequency of lane_clkN and rises at its falling edge.
+Two toggle flops on the same lane_clk leaf net as the code flops make it.
+The rising-edge toggle is a DFFHQNx1 and the falling-edge toggle a
+DFFLQNx1, so no inverter sits in the clock path. An XOR2x1 combines the
+two and a BUFx4f drives the port. Every fe_code bit leaves through the
+same cell types: its DFFHQNx1, an XOR2x1 whose second input is held low by
+a TIELOx1 and kept by dont_touch, and a BUFx4f. The code edge and the
+clock edge then differ only by the clock-to-output difference of DFFLQN
+and DFFHQN (about 11 ps at SS), the XOR2 input pin and the rise and fall
+asymmetry of the leaf clock. These stay well inside the ±40 ps of the
+front-end budget.
+
+In the SDC, pi_fclkN is a generated clock on its port with edges 2, 3 and
+4 of lane_clkN. The code is timed against the pi_fclk rising edge, 500 ps
+after its launch, because the front end samples it there. That check
+includes the falling-edge toggle and the duty-cycle distortion of the
+tree, which a check against the lane_clk falling edge would miss (Design
+review, R1). The output budget holds every bit to 500 ± 40 ps ahead of
+that edge at SS and at FF. A script of the project reports the
+code-to-clock skew of each lane at SS and FF.
+
+Floorplan
+---------
+
+Utilization is the area of cells and macros over the area available to
+the level, measured on the placed design after the clock tree and repair.
+The top's available area is the die less the lane outlines. The targets,
+58% in the lanes and 52% at the top, are ceilings. An outline is sized
+from the area of the scan netlist times the growth that placement, the
+tree and repair add, plus the hold buffers on the SRAM inputs at the top.
+
+The outlines come from scripts/floorplan.py, which reads the synthesized
+netlists of both levels (run lane-place-1 and top-place-1 settings).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane
+     - Top
+   * - synthesized cells
+     - 18,812 cells, 2,364 um²
+     - 17,547 cells
+   * - scan netlist (SDFHx1 in place of plain flops)
+     - 1,817 scan flops, 2,496 um²
+     - 3,382 flops, 2,451 um²
+   * - growth in placement, tree and repair
+     - 1.15
+     - 1.15
+   * - hold buffers on the SRAM inputs
+     -
+     - 266 um²
+   * - placed cells expected
+     - 2,871 um²
+     - 3,085 um²
+   * - SRAMs, 8 × 702.2 um² and 1,404.5 um²
+     -
+     - 7,022 um²
+   * - outline or available area
+     - 4,964 um² core, 57.8%
+     - 25,791 um², 39.2%
+
+Outline
+~~~~~~~
+
+The SRAMs are placed upright only (R0, R180, MX or MY), never turned by
+90 degrees, because the kit's fins and gates run one way. An upright
+fakeram_256x64 is 16.72 um wide and 42.0 um tall with its pins on the
+west edge (M4). Its height sets the strip above the lanes, which is
+45.36 um tall: the SRAM row flush with the north edge, its halo, and a band
+of rows along the lanes' north edges for the clock spine and the
+repeaters of the east-west buses. The east column is 22.90 um wide, the
+16.72 um history SRAM with its halo. With eight lanes of width w and
+height h, a 4.32 um channel after each lane and a 3:1 outline::
+
+   W = 8w + 8 × 4.32 + 22.90
+   H = h + 45.36
+   W = 3H
+   w × h = lane outline for 57.8% at 1.15 growth
+
+The generator solves this on the 0.27 um rows and 0.054 um sites and
+gives a lane of 49.248 × 103.68 um and a die of 447.12 × 149.04 um
+(66,639 um²). The top's available area is 66,639 - 8 × 5,106 = 25,791 um²,
+so the top sits near 39%, well under its ceiling. A top at 52% would need
+a strip about 29 um tall, which a 42 um SRAM does not fit. The SRAM
+height, not the top's logic, sets that area. At placement (before the
+tree) the lane reads 50.2% and the top 38.0%.
+
+Placement
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Place (lower-left corner, um)
+     - Orientation
+   * - lane N
+     - (50.2N, 0), touching the south edge
+     - R0
+   * - tap-bank SRAM N
+     - (50.2N + 27.48, 98.8), flush with the north edge, its east halo
+       on the east edge of lane N
+     - R0
+   * - tap-bank controller N
+     - strip, west of SRAM N, above the west half of lane N
+     -
+   * - delay line and window register
+     - strip, about x = 199, above lanes 3 and 4
+     -
+   * - ring register file
+     - strip, above lanes 6 and 7
+     -
+   * - history SRAM
+     - (403.6, 56.8), flush with the north edge of the east column
+     - MX
+   * - history collector, write and output registers
+     - the rows between SRAM 7 and the history SRAM (x = 397.6 to 401.6)
+       and the strip above lane 7
+     -
+   * - ripple receiver and FIFO
+     - east column, south end, beside the rs pins
+     -
+   * - ring link
+     - east column, under the history SRAM, beside the ring pins
+     -
+
+Every SRAM has its pins facing west. R0 puts the read data of a tap-bank
+SRAM at its south end, nearest its lane, and MX puts the read data of the
+history SRAM at its north end, beside the strip where the history bus
+starts. The lanes sit in lane order in orientation R0, so their south
+pins are already in the neighbors' order. Inside a lane the votes enter
+from the south and the window, history and bank words from the north. The
+FIR and the taps sit in the middle, and the code path and the lane_clk
+logic in the south-east corner beside the front-end pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge and layer
+     - Order
+   * - dspN_votes, dspN_code, lane_rst_nN, lane_clkN, feN_code, pi_fclkN
+     - south, under lane N, M5
+     - west to east: votes 0 to 111, code 0 to 7, lane_rst_n, lane_clk,
+       fe_code 0 to 3, pi_fclk, fe_code 4 to 7
+   * - core_clk, core_rst_n
+     - south, channel between lanes 3 and 4, M5
+     -
+   * - rs_data, rs_clk, rs_rst_n
+     - south, east column, M5
+     - rs_data 0 to 7, rs_clk, rs_data 8 to 15, rs_rst_n
+   * - ring_*
+     - east, under the history SRAM, M4
+     -
+   * - scan_en, scan_in, scan_out
+     - north, between the SRAMs, M5
+     - the chains of lane N above lane N
+
+Because the lanes abut the south edge, a die pin sits directly below its
+lane pin. flow/scripts/pins.tcl writes the order. Pins are spread evenly
+over their section of an edge, alternating between M3 and M5 on the north
+and south edges and between M4 and M6 on the east and west edges, and a
+pin that would land on a supply strap moves two layers down. A lane's 132
+south pins and about 470 north pins then have at least two tracks each on
+its 49.248 um edges. From west to east the north pins are the bank group,
+status and configuration, scan, core_rst_n and core_clk near the middle,
+ripple_window and the history group.
+
+Clock structure
+---------------
+
+core_clk enters at the south edge in the channel between lanes 3 and 4,
+which is the middle of the lane row (x = 198.8 um). A trunk runs north
+through that channel to the band under the SRAM row, 94.8 um. A balanced
+spine runs along the band and splits three times, at the channels between
+lanes 1 and 2 and between lanes 5 and 6, then at the channels between
+lanes 0 and 1, 2 and 3, 4 and 5, and 6 and 7. It ends at each lane's
+core_clk pin, 175.7 um from the trunk on every branch. The top's own
+register clusters hang on the spine beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - core_clk
+     - lane_clkN
+   * - insertion delay from the block pin, limit
+     - 600 ps
+     - 600 ps
+   * - top, pin to lane pin
+     - 250 ps
+     - a few ps, the pins abut
+   * - lane, pin to registers
+     - 300 ps
+     - about 100 ps
+   * - margin
+     - 50 ps
+     - about 500 ps
+   * - skew, limit
+     - 100 ps across top and lanes
+     - 80 ps in each lane
+   * - skew, split
+     - 50 ps in the lane tree, 50 ps for the spine and the top
+     - all in the lane
+
+The top balances its own registers to 550 ps, the spine's 250 ps plus the
+lane's 300 ps, so that a top register and a lane register see the same
+clock within the limit. The SRAM clock pins are left out while the tree
+is built and balanced on registers, because their timing views are
+typical only. Each is then connected to the register tree at a node
+beside its controller. The SRAM then sees about the clock of the
+registers that drive it and take its data. Hold on the SRAM inputs is fixed with
+the hold buffers counted in the top's area.
+
+Each lane_clk tree is small and sits in the lane's south-east corner
+beside the front-end pins. It drives the code FIFO read side, the slip
+counters, the reset synchronizers and the flops of forwarded_clock, a few
+dozen flops. The code flops and both toggle flops hang on one leaf net,
+so the insertion delay cancels between code and clock. A deeper tree
+would add rise and fall asymmetry, which moves the falling edge against
+the rising one and so moves pi_fclk against the code. rs_clk and ring_clk
+have small trees in the east column.
+
+Power grid
+----------
+
+The lane has M1 and M2 rails along its rows, M5 straps 0.12 um wide and
+M6 straps 0.288 um wide, each in VDD and VSS pairs on a 5.4 um pitch. The
+M6 straps cross the whole lane and are its supply pins. The lane routes
+signals on M2 to M6.
+
+The top repeats that grid in its own rows. Its M5 straps run over the
+SRAMs and connect to their M4 supply pins, which cross each macro. M7
+straps (0.544 um, 5.4 um pitch) run over the lanes and connect to their
+M6 pins, and M8 and M9 straps (1.0 um, 10.8 um pitch) carry the current
+from the bumps. The top routes signals on M2 to M7.
+
+The bumps form an array over the die on a 40 um pitch, VDD and VSS
+alternating, with 20 × 20 um pad footprints. Each bump is given to
+sign-off as feed points every 2 um on each M9 strap of its net under the
+footprint. A single point would force the whole current of a bump
+through one strap and overstate the drop.
+
+The static drops of the two levels add, and the 3% per rail is shared
+between them.
+The lane takes 0.5%. Its cells sit at most 2.7 um of M2 rail from an M5
+strap, and its current reaches its pins over short straps. The top takes
+2.5%, because it carries the current of all eight lanes and its own from
+the bumps down to the lane pins. Sign-off feeds the lane at its M6 pins
+and the top at the bump feed points. The SRAMs count 1.5 mW for each
+256x64 and 3.0 mW for the 256x128, 15 mW in all, on top of the cell power
+of the workload run.
+
+Scan
+----
+
+Each chain runs on one clock, and scan_en selects shift. The numbering is
+that of Scan in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - core_clk chains
+     - Other chains
+   * - lane
+     - 0 to 3, equal lengths
+     - 4 on lane_clk
+   * - top
+     - 40 to 43
+     - 44 on rs_clk, 45 on ring_clk
+
+The top connects the five chains of each lane straight to its pins, and
+no chain crosses a level, and the flow stitches the top's six chains.
+No chain ends on the first stage of a synchronizer, because that flop can
+capture a metastable value and would drive scan_out directly. The flops
+of forwarded_clock are plain kit flip-flops without scan and stay out of
+the chains, which keeps the code and clock paths identical. The SRAMs are
+not scanned. In shift mode every clock_gate is open through its
+test_enable (scan_en), and every clock runs at 100 MHz.
