@@ -124,6 +124,8 @@ check-floorplan-catches:
 # Lane flow through global placement, held to its constraints, macros and
 # supplies, and to the floorplan and scan targets
 ci-flow: $(LANE_RESULTS)/constraints.stamp
+	$(LANE) synth
+	$(LANE) floorplan
 	$(LANE) $(LANE_RESULTS)/3_3_place_gp.odb
 	$(LANE) run CORNERS=slow CI_STAGE=3_3_place_gp RUN_SCRIPT=flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
 	python3 scripts/check_floorplan.py lane $(LANE_RESULTS)/3_3_place_gp.odb --chains $(LANE_RESULTS)/scan_chains.txt
@@ -137,7 +139,7 @@ ci-flow-catches:
 	@echo "ci-flow-catches: the bad constraints were caught"
 
 # Reference model, bench and mutants
-.PHONY: model-test bench lane-function top-function pictures ci ci-function ci-layout early
+.PHONY: model-test bench lane-function top-function pictures ci ci-layout early
 
 model-test:
 	python3 model/selftest.py
@@ -169,7 +171,6 @@ pictures:
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/top.txt runs/jitter_canceller_$(PICTURE_STAGE).png --width 900
 
 # Continuous integration: function checks beside the lane's layout
-ci-function: model-test lane-function top-function
 
 ci-layout:
 	$(MAKE) ci-flow
@@ -180,4 +181,4 @@ ci-layout:
 	$(MAKE) early
 
 ci:
-	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) -j 4 model-test lane-function top-function ci-layout
