@@ -50,7 +50,8 @@
       "+test=resets",
       "+test=bins_reset",
       "+test=reset_sweep_io",
-      "+test=reset_sweep_core"
+      "+test=reset_sweep_core",
+      "+test=edges"
     ]
   },
   "spec": "doc/plan.rst",

@@ -136,7 +136,8 @@
       "+test=resets",
       "+test=bins_reset",
       "+test=reset_sweep_io",
-      "+test=reset_sweep_core"
+      "+test=reset_sweep_core",
+      "+test=edges"
     ]
   },
   "spec": "doc/plan.rst",

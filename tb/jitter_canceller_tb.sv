@@ -35,12 +35,14 @@ module jitter_canceller_tb;
   localparam int OBS_RAMP = 1;
   localparam int OBS_FLAT = 2;
   localparam int OBS_IMPULSE = 3;
+  localparam int OBS_CODE_RAMP = 4;
 
   // Stimulus modes
   localparam int CODE_BIN = 0;
   localparam int CODE_HOLD = 1;
   localparam int CODE_ALTERNATE = 2;
   localparam int CODE_WALK = 3;
+  localparam int CODE_RAMP = 4;
 
   localparam int VOTE_ZERO = 0;
   localparam int VOTE_RANDOM = 1;
@@ -92,7 +94,10 @@ module jitter_canceller_tb;
   localparam int CK_REPLAY = 21;
   localparam int CK_LANE_RESET = 22;
   localparam int CK_LOST_WRITE = 23;
-  localparam int CK_COUNT = 24;
+  localparam int CK_GROUP = 24;
+  localparam int CK_BOUNDARY = 25;
+  localparam int CK_READBACK = 26;
+  localparam int CK_COUNT = 27;
 
   typedef struct {
     int w [TAPS];
@@ -349,6 +354,7 @@ module jitter_canceller_tb;
   bit lane_reset_seen [LANES];
   bit fclk_check_on = 0;
   bit fe_edge_check_on = 0;
+  bit [1:0] group_check_on = '0;
 
   // Deferred read checks
   bit read_used [READ_SLOTS];
@@ -610,6 +616,7 @@ module jitter_canceller_tb;
         end
         return 4 * code_bin[lane] + int'(rnd() % 4);
       end
+      CODE_RAMP: return code_value[lane] + p;
       default: return 4 * code_bin[lane] + int'(rnd() % 4);
     endcase
   endfunction
@@ -1229,6 +1236,20 @@ module jitter_canceller_tb;
         end
         check_count[CK_FLAT]++;
       end
+      OBS_CODE_RAMP: begin
+        if (obs_have_previous[lane]) begin
+          delta = (int'(value) - obs_previous[lane]) & 255;
+          case (delta)
+            1: ;
+            0: ramp_repeats[lane]++;
+            2: ramp_drops[lane]++;
+            default: fail($sformatf("lane %0d: code ramp broken, step %0d at fe_code %0d", lane, delta, value));
+          endcase
+          check_count[CK_RAMP]++;
+        end
+        obs_previous[lane] = int'(value);
+        obs_have_previous[lane] = 1;
+      end
       OBS_IMPULSE: begin
         if (!impulse_active[lane]) begin
           if (int'(value) != impulse_base[lane]) begin
@@ -1261,6 +1282,61 @@ module jitter_canceller_tb;
     endcase
   endfunction
 
+  // Follow fe_code from a reset to its first code and along the code ramp after it
+  localparam int FIRST_OFF = 0;
+  localparam int FIRST_BLANK = 1;
+  localparam int FIRST_WAIT = 2;
+  localparam int FIRST_RAMP = 3;
+  localparam int FIRST_DONE = 4;
+  localparam int FIRST_LENGTH = 24;
+  int first_state [LANES];
+  int first_value [LANES];
+  int first_count [LANES];
+
+  function automatic void watch_first_code(input int lane, input logic [7:0] value);
+    case (first_state[lane])
+      FIRST_BLANK: if (value == 0) first_state[lane] = FIRST_WAIT;
+      FIRST_WAIT: begin
+        if (value != 0) begin
+          first_value[lane] = int'(value);
+          first_count[lane] = 1;
+          first_state[lane] = FIRST_RAMP;
+        end
+      end
+      FIRST_RAMP: begin
+        if (int'(value) != ((first_value[lane] + first_count[lane]) & 255)) begin
+          fail($sformatf("lane %0d: fe_code %0d as code %0d after a reset, the ramp from the first code %0d gives %0d",
+                         lane, value, first_count[lane], first_value[lane],
+                         (first_value[lane] + first_count[lane]) & 255));
+          first_state[lane] = FIRST_OFF;
+        end else begin
+          first_count[lane]++;
+          if (first_count[lane] == FIRST_LENGTH) begin
+            check_count[CK_RESET]++;
+            first_state[lane] = FIRST_DONE;
+          end
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Lanes 0-3 and lanes 4-7 share their lane_clk waveforms. With equal DSP inputs and taps the lanes of a group
+  // must put out equal codes at every edge, through resets and slips alike.
+  for (genvar g = 0; g < 2; g++) begin : g_group_watch
+    always @(negedge lane_clk[4 * g]) begin
+      if (group_check_on[g]) begin
+        for (int i = 1; i < 4; i++) begin
+          if (fe_code[4 * g + i] !== fe_code[4 * g]) begin
+            fail($sformatf("lane %0d fe_code %0d, lane %0d fe_code %0d with equal inputs and clocks", 4 * g + i,
+                           fe_code[4 * g + i], 4 * g, fe_code[4 * g]));
+          end
+        end
+        check_count[CK_GROUP]++;
+      end
+    end
+  end
+
   // pi_fclk is sampled before each lane_clk edge takes effect: high before a rising edge, low before a falling one
   for (genvar n = 0; n < LANES; n++) begin : g_lane_watch
     always @(posedge lane_clk[n]) begin
@@ -1280,6 +1356,7 @@ module jitter_canceller_tb;
       fe_history[n][q_count[n] & HISTORY_MASK] = value;
       q_count[n] = q_count[n] + 1;
       observe_sample(n, value);
+      watch_first_code(n, value);
       if (fclk_check_on) begin
         if (now >= lane_reset_assert[n] + 4.5 && now <= lane_reset_release[n]) begin
           if (value != 0 || pi_fclk[n] !== 1'b0) begin
@@ -3079,6 +3156,246 @@ module jitter_canceller_tb;
     wait_ready();
   endtask
 
+  // Read a lane register and compare a field with its expected value
+  task automatic expect_field(input logic [15:0] address, input logic [15:0] mask, input int expected,
+                              input string what);
+    logic [15:0] value;
+    reg_read(address, value);
+    if ((int'(value) & int'(mask)) != expected) fail($sformatf("%s read %0d, expected %0d", what, int'(value) & int'(mask), expected));
+    else check_count[CK_BOUNDARY]++;
+  endtask
+
+  // Step shifts, bin boundaries, held-bin read-back, and lanes kept in step through a core reset and slips
+  task automatic test_edges();
+    int tap_value;
+    int held [LANES];
+    int swaps [LANES];
+    logic [7:0] status;
+    logic [15:0] value;
+    bit answered;
+    bring_up(0);
+    calibrate_ripple('1, 30000);
+
+    // Adaptation at the large shifts
+    progress("edges: adaptation at mu 3 to 7 with errors of both signs");
+    ripple_mode = RIPPLE_RANDOM;
+    ripple_amplitude = 128;
+    for (int round = 0; round < 2; round++) begin
+      int last;
+      for (int l = 0; l < 4; l++) configure_lane(l, 1'b1, 3 + (l + 2 * round) % 5, 1, 2, 64);
+      last = 0;
+      for (int l = 0; l < 4; l++) begin
+        vote_mode[l] = VOTE_RANDOM;
+        vote_amplitude[l] = 56;
+        if (adapt_from[l] > last) last = adapt_from[l];
+      end
+      while (p_now < last + 400) @(posedge core_clk);
+      for (int l = 0; l < 4; l++) quiet_lane(l);
+      for (int l = 0; l < 4; l++) begin
+        settle_lane(l);
+        for (int k = 0; k < 2; k++) tap_read(l, state[l].held, (7 * k + 3 * l + round) % TAPS, tap_value);
+      end
+      progress($sformatf("edges: mu %0d %0d %0d %0d on lanes 0-3 checked", cfg_mu[0], cfg_mu[1], cfg_mu[2], cfg_mu[3]));
+    end
+    wait_cycles(100);
+
+    // Codes on both edges of the held bin, each lane at every HYST in turn
+    progress("edges: codes on the bin boundaries at every HYST");
+    for (int l = 0; l < lane_count; l++) go_lost(l, "");
+    for (int round = 0; round < 4; round++) begin
+      int hyst [4];
+      int bin [4];
+      for (int l = 0; l < 4; l++) begin
+        hyst[l] = (l + round) % 4;
+        bin[l] = 12 + 10 * l + 2 * round;
+        configure_lane(l, 1'b1, 4, hyst[l], 2, 64);
+        code_mode[l] = CODE_HOLD;
+        code_value[l] = 4 * bin[l] + 1;
+      end
+      wait_cycles(40);
+      if (round == 0) begin
+        for (int l = 0; l < 4; l++) begin
+          reg_read(16'(16'h0104 + 16 * l), value);
+          swaps[l] = int'(value);
+        end
+      end else begin
+        for (int l = 0; l < 4; l++) swaps[l] = (swaps[l] + 1) & 16'hffff;
+      end
+
+      // Stay inside at both edges, then leave upwards by one code
+      for (int step = 0; step < 3; step++) begin
+        for (int l = 0; l < 4; l++) begin
+          case (step)
+            0: code_value[l] = 4 * bin[l] + 3 + hyst[l];
+            1: code_value[l] = 4 * bin[l] - hyst[l];
+            default: code_value[l] = 4 * bin[l] + 4 + hyst[l];
+          endcase
+        end
+        wait_cycles(30);
+      end
+
+      // Stay inside the next bin at both edges, then leave downwards by one code
+      for (int l = 0; l < 4; l++) code_value[l] = 4 * bin[l] + 4 - hyst[l];
+      wait_cycles(30);
+      for (int l = 0; l < 4; l++) begin
+        expect_field(16'(16'h0103 + 16 * l), 16'h003f, bin[l] + 1,
+                     $sformatf("lane %0d HYST %0d: LSTAT after code %0d", l, hyst[l], 4 * bin[l] + 4 + hyst[l]));
+      end
+      for (int l = 0; l < 4; l++) code_value[l] = 4 * bin[l] + 7 + hyst[l];
+      wait_cycles(30);
+      for (int l = 0; l < 4; l++) code_value[l] = 4 * bin[l] + 3 - hyst[l];
+      wait_cycles(30);
+      for (int l = 0; l < 4; l++) begin
+        swaps[l] = (swaps[l] + 2) & 16'hffff;
+        expect_field(16'(16'h0104 + 16 * l), 16'hffff, swaps[l],
+                     $sformatf("lane %0d HYST %0d: SWAPS after a round trip over both boundaries", l, hyst[l]));
+        held[l] = bin[l];
+      end
+    end
+    for (int l = 4; l < lane_count; l++) held[l] = code_bin[l];
+
+    // Live taps of every word, read back through the held bin
+    progress("edges: held-bin taps of every word written and read back on every lane");
+    for (int l = 0; l < lane_count; l++) begin
+      int written [4];
+      for (int word = 0; word < 4; word++) begin
+        written[word] = ((word % 2) != 0 ? -1 : 1) * (1000 + 3000 * word + 100 * l + 17);
+        reg_write(16'(tap_address(l, held[l], 4 * word + (l + word) % 4)), 16'(written[word]));
+      end
+      for (int word = 0; word < 4; word++) begin
+        reg_read(16'(tap_address(l, held[l], 4 * word + (l + word) % 4)), value);
+        if (signed16(value) != written[word]) begin
+          fail($sformatf("lane %0d: held bin %0d tap %0d read %0d after a write of %0d", l, held[l],
+                         4 * word + (l + word) % 4, signed16(value), written[word]));
+        end else begin
+          check_count[CK_READBACK]++;
+        end
+      end
+    end
+
+    // Resets under a code ramp, so that the first code out names its edge
+    progress("edges: core_rst_n under a code ramp, first codes and LSTAT while the tap SRAMs clear");
+    begin
+      int offset;
+      int release_p;
+      offset = (120 - p_now) & 255;
+      for (int l = 0; l < lane_count; l++) begin
+        code_value[l] = offset;
+        code_mode[l] = CODE_RAMP;
+      end
+      wait_cycles(60);
+      group_check_on = 2'b11;
+      @(posedge core_clk);
+      #(core_period * 0.25);
+      for (int l = 0; l < lane_count; l++) first_state[l] = FIRST_BLANK;
+      pulse_resets(RESET_CORE, '0, 40.0, 0.0, 0.0, 0.0);
+      release_p = p_now + 1;
+      reference_core_reset();
+
+      // The lane asks for a new bin at once but holds bin 0 until a grant, which waits for bank_ready
+      ring_raw_first(1'b0, 16'h0103, 16'h0000, status, value, answered, 2000.0);
+      if (answered && status == 8'h01) ring_raw(1'b0, 16'h0103, 16'h0000, status, value, answered, 2000.0);
+      begin
+        logic [7:0] ready_status;
+        logic [15:0] ready;
+        bit ready_answered;
+        ring_raw(1'b0, 16'h0002, 16'h0000, ready_status, ready, ready_answered, 2000.0);
+        if (!answered || status != 8'h00 || !ready_answered || ready_status != 8'h00) begin
+          fail($sformatf("LSTAT or READY read after core_rst_n answered status 0x%02h 0x%02h", status, ready_status));
+        end else if (ready[0]) begin
+          fail("READY of lane 0 high before its SRAM clear can have ended, LSTAT not checked");
+        end else if (value[5:0] != 6'd0) begin
+          fail($sformatf("lane 0: LSTAT %0d while bank_ready is low after core_rst_n, bin 0 expected until a grant",
+                         value[5:0]));
+        end else begin
+          check_count[CK_RESET]++;
+        end
+      end
+
+      // The lane leaves reset four edges after the synchronizer first sees core_rst_n high, and the code FIFO
+      // takes no code of an earlier edge
+      for (int l = 0; l < lane_count; l++) begin
+        int first_p;
+        first_p = release_p - 64 + ((first_value[l] - offset - (release_p - 64)) & 255);
+        if (first_state[l] != FIRST_DONE) begin
+          fail($sformatf("lane %0d: no clean code ramp after core_rst_n", l));
+        end else if (first_p < release_p + 4) begin
+          fail($sformatf("lane %0d: first code after core_rst_n is that of edge %0d, the lane leaves reset at edge %0d",
+                         l, first_p, release_p + 4));
+        end else begin
+          check_count[CK_RESET]++;
+        end
+        progress($sformatf("edges: lane %0d first code after core_rst_n from edge release + %0d", l, first_p - release_p));
+      end
+      wait_ready();
+      wait_cycles(40);
+
+      // Lane reset long enough to cover the crossing reset's round trip
+      progress("edges: lane_rst_n of 17 ns under a code ramp");
+      offset = (120 - p_now) & 255;
+      for (int l = 0; l < lane_count; l++) code_value[l] = offset;
+      wait_cycles(40);
+      @(posedge lane_clk[0]);
+      #0.3;
+      for (int l = 0; l < lane_count; l++) first_state[l] = FIRST_BLANK;
+      pulse_resets(RESET_LANES, '1, 0.0, 0.0, 0.0, 17.0);
+      wait_cycles(80);
+      for (int l = 0; l < lane_count; l++) begin
+        if (first_state[l] != FIRST_DONE) fail($sformatf("lane %0d: no clean code ramp after lane_rst_n", l));
+      end
+    end
+
+    // Code ramp through both FIFO slip directions, counters against the stream
+    progress("edges: code ramp with lane_clk at +-2%, CSLIP against the slips seen on fe_code");
+    for (int l = 0; l < lane_count; l++) begin
+      obs_have_previous[l] = 0;
+      obs_mode[l] = OBS_CODE_RAMP;
+    end
+    wait_cycles(20);
+    for (int phase = 0; phase < 2; phase++) begin
+      int cslip_start [LANES];
+      int repeat_start [LANES];
+      int drop_start [LANES];
+      real sign;
+      sign = phase == 0 ? 1.0 : -1.0;
+      for (int l = 0; l < lane_count; l++) begin
+        reg_read(16'(16'h0105 + 16 * l), value);
+        cslip_start[l] = int'(value);
+        repeat_start[l] = ramp_repeats[l];
+        drop_start[l] = ramp_drops[l];
+      end
+      progress($sformatf("edges: lanes 0-3 %s, lanes 4-7 %s", phase == 0 ? "fast" : "slow", phase == 0 ? "slow" : "fast"));
+      set_rates(0.0, sign * 20000.0, -sign * 20000.0);
+      #4000.0;
+      set_rates(0.0, 0.0, 0.0);
+      #300.0;
+      for (int l = 0; l < lane_count; l++) begin
+        int code_repeats;
+        int code_drops;
+        int seen_repeats;
+        int seen_drops;
+        bit lane_fast;
+        reg_read(16'(16'h0105 + 16 * l), value);
+        code_repeats = (int'(value[7:0]) - (cslip_start[l] & 255)) & 255;
+        code_drops = (int'(value[15:8]) - ((cslip_start[l] >> 8) & 255)) & 255;
+        seen_repeats = ramp_repeats[l] - repeat_start[l];
+        seen_drops = ramp_drops[l] - drop_start[l];
+        lane_fast = (l < 4) == (phase == 0);
+        if (code_repeats != seen_repeats || code_drops != seen_drops) begin
+          fail($sformatf("lane %0d: CSLIP counted %0d repeats %0d drops, fe_code showed %0d repeats %0d drops",
+                         l, code_repeats, code_drops, seen_repeats, seen_drops));
+        end else if (lane_fast ? (seen_repeats < 64 || seen_drops != 0) : (seen_drops < 64 || seen_repeats != 0)) begin
+          fail($sformatf("lane %0d %s: %0d repeats %0d drops, at least 64 of one kind expected", l,
+                         lane_fast ? "fast" : "slow", seen_repeats, seen_drops));
+        end else begin
+          check_count[CK_SLIP]++;
+        end
+        progress($sformatf("edges: lane %0d CSLIP %0d repeats %0d drops", l, code_repeats, code_drops));
+      end
+    end
+    group_check_on = 2'b00;
+  endtask
+
   // Core reset released with every lane in a bin other than 0
   task automatic test_bins_reset();
     int tap_value;
@@ -3364,6 +3681,9 @@ module jitter_canceller_tb;
     check_name[CK_REPLAY] = "no replay or stale data after a reset";
     check_name[CK_LANE_RESET] = "fe_code and pi_fclk during lane reset";
     check_name[CK_LOST_WRITE] = "acknowledged write kept";
+    check_name[CK_GROUP] = "fe_code equal across a lane clock group";
+    check_name[CK_BOUNDARY] = "held bin at a bin boundary";
+    check_name[CK_READBACK] = "held-bin tap read-back";
     for (int i = 0; i < check_kinds; i++) check_count[i] = 0;
     for (int i = 0; i < queue_count; i++) read_used[i] = 0;
     for (int l = 0; l < lane_count; l++) begin
@@ -3376,6 +3696,7 @@ module jitter_canceller_tb;
       lane_reset_assert[l] = -100.0;
       lane_reset_release[l] = 1.0e9;
       cslip_known[l] = 0;
+      first_state[l] = FIRST_OFF;
       read_lane_pending[l] = 0;
       read_due[l] = NEVER;
       grant_delay[l] = -1;
@@ -3415,6 +3736,7 @@ module jitter_canceller_tb;
       "workload", "delay", "swaps", "resets": watchdog_ns = 60000.0;
       "slips": watchdog_ns = 50000.0;
       "bins_reset": watchdog_ns = 40000.0;
+      "edges": watchdog_ns = 60000.0;
       default: watchdog_ns = 90000.0;
     endcase
     fork
@@ -3433,6 +3755,7 @@ module jitter_canceller_tb;
       "bins_reset": test_bins_reset();
       "reset_sweep_io": test_reset_sweep(1'b0);
       "reset_sweep_core": test_reset_sweep(1'b1);
+      "edges": test_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(300);
