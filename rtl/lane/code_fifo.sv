@@ -19,6 +19,7 @@ module code_fifo (
   logic       core_crossing_reset;
   logic       core_crossing_reset_lane;
   logic       read_reset;
+  logic       await_core;
   logic [7:0] memory [DEPTH];
   logic [3:0] write_pointer;
   logic [3:0] write_next;
@@ -88,7 +89,18 @@ module code_fifo (
     .q   (core_crossing_reset_lane)
   );
 
-  assign read_reset = lane_reset | ~core_reset_n_lane | core_crossing_reset_lane;
+  // Wait for the core side's reset to come round after every lane side reset
+  // A 3 ns lane reset ends before the core side has even seen it, so the
+  // release of core_crossing_reset_lane alone does not mark a cleared writer.
+  always_ff @(posedge lane_clk) begin
+    if (lane_crossing_reset) begin
+      await_core <= 1'b1;
+    end else if (core_crossing_reset_lane) begin
+      await_core <= 1'b0;
+    end
+  end
+
+  assign read_reset = lane_reset | ~core_reset_n_lane | core_crossing_reset_lane | await_core;
 
   // Write one code per core cycle
   assign write_next = write_pointer + 4'd1;
