@@ -20,8 +20,10 @@ are in [doc/interface.rst](doc/interface.rst), and the design review is in
 
 The design is not signed off. Both levels are placed at full size at
 1.0 GHz; clock trees, routing, GDS and the full sign-off run are the next
-stage. The figures below come from commit 588983e (RTL, constraints and
-flow) and the runs named beside them, described in [runs/](runs/README.rst).
+stage. The layout figures below come from commit 588983e and the bench
+figures from commit 631aea2, each from the run named beside it and
+described in [runs/](runs/README.rst). Between the two, the RTL changed
+only in the code FIFO's reset wait (one flip-flop per lane).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
