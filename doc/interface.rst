@@ -298,8 +298,10 @@ six cycles. The FIR keeps running: its taps change word by word at edges
 ``4j + i`` is bits ``[16i+15:16i]``. With ``TAPS`` below 16 the unused
 taps read as zero.
 
-The controller grants a swap at its first idle edge with no ring access
-waiting. A ring access that arrives while a swap is requested but not
+The controller grants nothing and serves no ring access while it is in
+reset and during the SRAM clear that follows; a swap request and a ring
+access both wait for ``bank_ready``. After that, the controller grants a
+swap at its first idle edge with no ring access waiting. A ring access that arrives while a swap is requested but not
 granted is served first, so the request waits at most one access. A
 swap's write-back ends before the controller takes anything else.
 
