@@ -69,6 +69,9 @@ module jitter_canceller_tb;
   localparam int RESET_RS = 4;
   localparam int RESET_LANES = 8;
 
+  // Shortest lane_rst_n that is sure to act
+  localparam real LANE_RESET_MIN_NS = 3.0;
+
   // Check counters
   localparam int CK_CODE = 0;
   localparam int CK_SWAP = 1;
@@ -84,7 +87,7 @@ module jitter_canceller_tb;
   localparam int CK_FLAT = 11;
   localparam int CK_LATENCY = 12;
   localparam int CK_FCLK = 13;
-  localparam int CK_FE_EDGE = 14;
+  localparam int CK_LAUNCH = 14;
   localparam int CK_RESET = 15;
   localparam int CK_PROTOCOL = 16;
   localparam int CK_PAUSE = 17;
@@ -97,7 +100,8 @@ module jitter_canceller_tb;
   localparam int CK_GROUP = 24;
   localparam int CK_BOUNDARY = 25;
   localparam int CK_READBACK = 26;
-  localparam int CK_COUNT = 27;
+  localparam int CK_FRESH = 27;
+  localparam int CK_COUNT = 28;
 
   typedef struct {
     int w [TAPS];
@@ -224,6 +228,8 @@ module jitter_canceller_tb;
   real core_rise = 0.0;
   real lane_rise [LANES];
   real lane_fall [LANES];
+  real lane_launch_at [LANES] = '{default: -1.0};
+  real lane_capture_at [LANES] = '{default: -1.0};
 
   // Pin indices and stimulus history
   int p_now = 0;
@@ -353,7 +359,6 @@ module jitter_canceller_tb;
   real lane_reset_release [LANES];
   bit lane_reset_seen [LANES];
   bit fclk_check_on = 0;
-  bit fe_edge_check_on = 0;
   bit [1:0] group_check_on = '0;
 
   // Deferred read checks
@@ -515,6 +520,7 @@ module jitter_canceller_tb;
     end
   end
 
+  // Note the time of each lane_clk edge before making it, so that every process that the edge wakes sees it
   for (genvar n = 0; n < LANES; n++) begin : g_lane_clock
     initial begin
       real edge_time;
@@ -522,9 +528,11 @@ module jitter_canceller_tb;
       edge_time = n < 4 ? 0.3 : 0.8;
       forever begin
         #(edge_time - $realtime);
+        lane_launch_at[n] = $realtime;
         lane_clk[n] = 1'b1;
         edge_time += lane_period[n] / 2.0;
         #(edge_time - $realtime);
+        lane_capture_at[n] = $realtime;
         lane_clk[n] = 1'b0;
         edge_time += lane_period[n] / 2.0;
       end
@@ -1187,7 +1195,7 @@ module jitter_canceller_tb;
   function automatic void observe_sample(input int lane, input logic [7:0] value);
     int v;
     int delta;
-    if (obs_mode[lane] == OBS_NONE) return;
+    if (obs_mode[lane] == OBS_NONE || fresh_state[lane] != FRESH_OFF) return;
     if ($realtime < obs_quiet_until[lane]) begin
       if (obs_mode[lane] == OBS_RAMP && obs_have_previous[lane]) begin
         v = (ramp_base[lane] - int'(value)) & 127;
@@ -1321,6 +1329,132 @@ module jitter_canceller_tb;
     endcase
   endfunction
 
+  // Follow fe_code through a lane or core reset under a ripple ramp or cleared taps: the old stream until the reset
+  // acts, then 0 until the first new code, then the stream again. The first new code must sit on the ramp where
+  // the uninterrupted stream would be, give or take the one code that a fill of 1 or 2 allows, so a code left in
+  // the FIFO from before the reset is caught.
+  localparam int FRESH_OFF = 0;
+  localparam int FRESH_OLD = 1;
+  localparam int FRESH_BLANK = 2;
+  localparam int FRESH_NEW = 3;
+  localparam int FRESH_LENGTH = 16;
+  localparam real FRESH_ACT_NS = 20.0;
+  localparam real FRESH_FIRST_NS = 100.0;
+  int fresh_state [LANES];
+  string fresh_cause [LANES];
+  real fresh_start [LANES];
+  real fresh_release [LANES];
+  bit fresh_have_reference [LANES];
+  int fresh_q [LANES];
+  int fresh_v [LANES];
+  int fresh_first [LANES];
+  int fresh_count [LANES];
+
+  function automatic int ramp_index(input int lane, input logic [7:0] value);
+    return (ramp_base[lane] - int'(value)) & 127;
+  endfunction
+
+  function automatic void arm_fresh_watch(input int lane, input string cause, input real length);
+    logic [7:0] last;
+    if (fresh_state[lane] == FRESH_OFF || fresh_state[lane] == FRESH_NEW) begin
+      fresh_have_reference[lane] = 0;
+      if (q_count[lane] > 0) begin
+        last = fe_history[lane][(q_count[lane] - 1) & HISTORY_MASK];
+        if (last != 0) begin
+          fresh_q[lane] = q_count[lane] - 1;
+          fresh_v[lane] = ramp_index(lane, last);
+          fresh_have_reference[lane] = 1;
+        end
+      end
+    end
+    fresh_state[lane] = FRESH_OLD;
+    fresh_cause[lane] = cause;
+    fresh_start[lane] = $realtime;
+    fresh_release[lane] = $realtime + length;
+  endfunction
+
+  // Whether a code continues the stream from the previous one
+  function automatic bit fresh_step_ok(input int lane, input logic [7:0] value);
+    int step;
+    if (obs_mode[lane] == OBS_FLAT) return int'(value) == flat_value[lane];
+    if (!fresh_have_reference[lane]) return 1;
+    step = (ramp_index(lane, value) - fresh_v[lane]) & 127;
+    return ramp_strict ? step == 1 : step <= 3;
+  endfunction
+
+  function automatic void fresh_failed(input int lane, input string message);
+    fail($sformatf("lane %0d after %s: %s", lane, fresh_cause[lane], message));
+    fresh_state[lane] = FRESH_OFF;
+    obs_have_previous[lane] = 0;
+    obs_quiet_until[lane] = $realtime + 40.0;
+  endfunction
+
+  function automatic void watch_fresh_codes(input int lane, input logic [7:0] value);
+    int q;
+    int offset;
+    q = q_count[lane] - 1;
+    case (fresh_state[lane])
+      FRESH_OLD: begin
+        if (value == 0) begin
+          fresh_state[lane] = FRESH_BLANK;
+        end else if ($realtime > fresh_start[lane] + FRESH_ACT_NS) begin
+          fresh_failed(lane, $sformatf("fe_code %0d, not 0, %0.1f ns after the reset", value, $realtime - fresh_start[lane]));
+        end else if (!fresh_step_ok(lane, value)) begin
+          fresh_failed(lane, $sformatf("fe_code %0d breaks the old stream before the reset acts", value));
+        end
+      end
+      FRESH_BLANK: begin
+        if (value != 0) begin
+          fresh_first[lane] = int'(value);
+          if (obs_mode[lane] == OBS_FLAT) begin
+            if (int'(value) != flat_value[lane]) begin
+              fresh_failed(lane, $sformatf("first code %0d, the stream carries %0d", value, flat_value[lane]));
+              return;
+            end
+          end else if (fresh_have_reference[lane] && ramp_strict) begin
+            offset = ((ramp_index(lane, value) - fresh_v[lane] - (q - fresh_q[lane]) + 64) & 127) - 64;
+            if (offset < -1) begin
+              fresh_failed(lane, $sformatf("first code %0d is %0d codes behind the stream, a code from before the reset",
+                                           value, -offset));
+              return;
+            end else if (offset > 1) begin
+              fresh_failed(lane, $sformatf("first code %0d is %0d codes ahead of the stream", value, offset));
+              return;
+            end
+          end
+          fresh_state[lane] = FRESH_NEW;
+          fresh_count[lane] = 1;
+          fresh_have_reference[lane] = 1;
+        end else if ($realtime > fresh_release[lane] + FRESH_FIRST_NS) begin
+          fresh_failed(lane, $sformatf("no code %0.1f ns after the reset ended", $realtime - fresh_release[lane]));
+        end
+      end
+      FRESH_NEW: begin
+        if (value == 0) begin
+          fresh_failed(lane, $sformatf("fe_code 0 after the first new code %0d", fresh_first[lane]));
+          return;
+        end else if (!fresh_step_ok(lane, value)) begin
+          fresh_failed(lane, $sformatf("fe_code %0d is off the stream at sample %0d after the first new code %0d", value,
+                                       fresh_count[lane], fresh_first[lane]));
+          return;
+        end
+        fresh_count[lane]++;
+        if (fresh_count[lane] == FRESH_LENGTH) begin
+          check_count[CK_FRESH]++;
+          fresh_state[lane] = FRESH_OFF;
+          obs_previous[lane] = fresh_v[lane];
+          obs_have_previous[lane] = 1;
+        end
+      end
+      default: return;
+    endcase
+    if (value != 0 && obs_mode[lane] == OBS_RAMP) begin
+      fresh_q[lane] = q;
+      fresh_v[lane] = ramp_index(lane, value);
+      fresh_have_reference[lane] = 1;
+    end
+  endfunction
+
   // Lanes 0-3 and lanes 4-7 share their lane_clk waveforms. With equal DSP inputs and taps the lanes of a group
   // must put out equal codes at every edge, through resets and slips alike.
   for (genvar g = 0; g < 2; g++) begin : g_group_watch
@@ -1355,6 +1489,7 @@ module jitter_canceller_tb;
       lane_fall[n] = now;
       fe_history[n][q_count[n] & HISTORY_MASK] = value;
       q_count[n] = q_count[n] + 1;
+      watch_fresh_codes(n, value);
       observe_sample(n, value);
       watch_first_code(n, value);
       if (fclk_check_on) begin
@@ -1372,20 +1507,55 @@ module jitter_canceller_tb;
         end
       end
     end
+  end
 
-    always @(posedge pi_fclk[n]) begin
-      if (fclk_check_on && $realtime - lane_fall[n] > 0.001) begin
-        fail($sformatf("lane %0d: pi_fclk rose %0.3f ns after the lane_clk falling edge", n, $realtime - lane_fall[n]));
-      end
+  // Check the edge pair that the multicycle exception on fe_code selects
+  // The exception times each code from the lane_clk rising edge that launches it to the pi_fclk rising edge half
+  // a period later. Every fe_code change must therefore fall on a lane_clk rising edge and every pi_fclk rise on a
+  // falling edge, with fe_code unchanged since its launch. Edge times are compared exactly, which also holds in
+  // zero-delay netlists. The check waits until lane_rst_n has been low for its minimum time, because the
+  // forwarded clock's toggle flops start in an unknown phase.
+  real lane_low_since [LANES] = '{default: 0.0};
+  bit lane_reset_acted [LANES] = '{default: 1'b0};
+  bit launch_check_on [LANES] = '{default: 1'b0};
+  real code_change_at [LANES] = '{default: -1.0};
+  real fclk_rise_at [LANES] = '{default: -1.0};
+
+  for (genvar n = 0; n < LANES; n++) begin : g_launch_watch
+    always @(lane_rst_n[n]) begin
+      if (lane_rst_n[n] !== 1'b1) lane_low_since[n] = $realtime;
+      else if ($realtime - lane_low_since[n] > LANE_RESET_MIN_NS - 0.0005) lane_reset_acted[n] = 1;
+    end
+
+    always @(posedge lane_clk[n]) begin
+      if (lane_reset_acted[n]) launch_check_on[n] = 1;
+      if (lane_rst_n[n] !== 1'b1 && $realtime - lane_low_since[n] > LANE_RESET_MIN_NS - 0.0005) lane_reset_acted[n] = 1;
     end
 
     always @(fe_code[n]) begin
-      if (fe_edge_check_on) begin
-        if ($realtime - lane_rise[n] > 0.001) begin
-          fail($sformatf("lane %0d: fe_code changed %0.3f ns after the lane_clk rising edge", n, $realtime - lane_rise[n]));
+      if (launch_check_on[n]) begin
+        if ($realtime != lane_launch_at[n]) begin
+          fail($sformatf("lane %0d: fe_code changed to %0d %0.3f ns after the lane_clk rising edge", n, fe_code[n],
+                         $realtime - lane_launch_at[n]));
+        end else if ($realtime == fclk_rise_at[n]) begin
+          fail($sformatf("lane %0d: fe_code changed to %0d as pi_fclk rose", n, fe_code[n]));
         end
-        check_count[CK_FE_EDGE]++;
+        check_count[CK_LAUNCH]++;
       end
+      code_change_at[n] = $realtime;
+    end
+
+    always @(posedge pi_fclk[n]) begin
+      if (launch_check_on[n]) begin
+        if ($realtime != lane_capture_at[n]) begin
+          fail($sformatf("lane %0d: pi_fclk rose %0.3f ns after the lane_clk falling edge", n, $realtime - lane_capture_at[n]));
+        end else if (code_change_at[n] > lane_launch_at[n]) begin
+          fail($sformatf("lane %0d: fe_code changed %0.3f ns after its launch edge and %0.3f ns before the pi_fclk rising edge",
+                         n, code_change_at[n] - lane_launch_at[n], $realtime - code_change_at[n]));
+        end
+        check_count[CK_LAUNCH]++;
+      end
+      fclk_rise_at[n] = $realtime;
     end
   end
 
@@ -2176,7 +2346,6 @@ module jitter_canceller_tb;
     ring_monitor_on = 1;
     wait_cycles(20);
     fclk_check_on = 1;
-    fe_edge_check_on = 1;
     wait_ready();
     reg_expect(16'h0000, 16'hffff, 16'h4a43, "ID");
     find_latency('1, 1'b1);
@@ -2209,6 +2378,19 @@ module jitter_canceller_tb;
         lane_reset_seen[l] = 0;
         blackout_lo[l] = q_count[l];
         blackout_hi[l] = NEVER;
+      end
+    end
+
+    // Follow the codes through the reset where the stream is known
+    for (int l = 0; l < lane_count; l++) begin
+      bit core_hit;
+      bit lane_hit;
+      core_hit = (mask & RESET_CORE) != 0;
+      lane_hit = (mask & RESET_LANES) != 0 && lanes[l];
+      if ((core_hit || lane_hit) &&
+          (obs_mode[l] == OBS_FLAT || (obs_mode[l] == OBS_RAMP && (mask & (RESET_CORE | RESET_RS)) == 0))) begin
+        arm_fresh_watch(l, core_hit ? (lane_hit ? "core_rst_n and lane_rst_n" : "core_rst_n") : "lane_rst_n",
+                        core_hit && (!lane_hit || core_length > lane_length) ? core_length : lane_length);
       end
     end
     fork
@@ -3478,8 +3660,6 @@ module jitter_canceller_tb;
         l = i % LANES;
         @(posedge lane_clk[l]);
         #(0.0625 * i + 0.01);
-        obs_quiet_until[l] = $realtime + 40.0;
-        transient_anomaly[l] = 0;
         pulse_resets(RESET_LANES, 8'(1 << l), 0.0, 0.0, 0.0, 3.0);
         #40.0;
         if (!lane_reset_seen[l]) fail($sformatf("lane %0d: lane_rst_n of 3 ns did not act", l));
@@ -3635,7 +3815,9 @@ module jitter_canceller_tb;
     core_hit = (mask & RESET_CORE) != 0;
     address = round % 2 == 0 ? 16'h0000 : 16'h0102;
     expected = round % 2 == 0 ? 16'h4a43 : 16'd64;
-    for (int l = 0; l < lane_count; l++) obs_quiet_until[l] = $realtime + 3000.0;
+    if ((mask & (RESET_CORE | RESET_RS)) != 0) begin
+      for (int l = 0; l < lane_count; l++) obs_quiet_until[l] = $realtime + 3000.0;
+    end
     @(posedge ring_clk);
     #(1.3 + 2.1 * round);
     pulse_resets(mask, '1, 40.0, 30.0, 6.0, 3.0);
@@ -3671,7 +3853,7 @@ module jitter_canceller_tb;
     check_name[CK_FLAT] = "fe_code with cleared taps";
     check_name[CK_LATENCY] = "ripple latency sample";
     check_name[CK_FCLK] = "pi_fclk level at lane_clk edges";
-    check_name[CK_FE_EDGE] = "fe_code change on lane_clk edge";
+    check_name[CK_LAUNCH] = "fe_code launch and pi_fclk capture edges";
     check_name[CK_RESET] = "reset effect or access around a reset";
     check_name[CK_PROTOCOL] = "ring protocol rule";
     check_name[CK_PAUSE] = "swap pause measurement";
@@ -3684,6 +3866,7 @@ module jitter_canceller_tb;
     check_name[CK_GROUP] = "fe_code equal across a lane clock group";
     check_name[CK_BOUNDARY] = "held bin at a bin boundary";
     check_name[CK_READBACK] = "held-bin tap read-back";
+    check_name[CK_FRESH] = "fe_code blank, then the new stream, per reset";
     for (int i = 0; i < check_kinds; i++) check_count[i] = 0;
     for (int i = 0; i < queue_count; i++) read_used[i] = 0;
     for (int l = 0; l < lane_count; l++) begin
@@ -3697,6 +3880,7 @@ module jitter_canceller_tb;
       lane_reset_release[l] = 1.0e9;
       cslip_known[l] = 0;
       first_state[l] = FIRST_OFF;
+      fresh_state[l] = FRESH_OFF;
       read_lane_pending[l] = 0;
       read_due[l] = NEVER;
       grant_delay[l] = -1;
