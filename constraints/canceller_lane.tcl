@@ -65,6 +65,8 @@ if {!$views && $scan_mode eq "shift"} {
   # Check the code on the clock edge that the same lane_clk edge makes
   # Together with the edge shift, the setup and hold checks fall on the
   # launch edge itself, which turns the output delays into a +-40 ps window.
+  # The bench's launch and capture edge check shows that every code
+  # changes at a lane_clk rising edge and pi_fclk rises at the falling edge.
   set_multicycle_path 0 -setup -to [get_ports {fe_code[*]}]
   set_multicycle_path -1 -hold -to [get_ports {fe_code[*]}]
 }

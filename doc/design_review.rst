@@ -34,7 +34,8 @@ Architecture
      - signoff slack on the fe ports at both levels and the project's
        code-to-clock skew script on all eight lanes at SS and FF, neither
        run yet. The trial tree (run lane-cts-trial) misses the window,
-       which stays open.
+       which stays open. Every bench run checks that each code changes at
+       a lane_clk rising edge and pi_fclk rises at the falling edge.
    * - R2
      - high
      - The kit's SRAM models OR a written word into the old one. The clear

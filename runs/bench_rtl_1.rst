@@ -70,10 +70,22 @@ After the new run: top 28 of 30 (all) and 20 of 20 (control); lane 30 of
 30 and 17 of 20. The five survivors left change nothing that the ports can
 show, for the reasons in the table; they remain listed here.
 
+With the final bench (commit d643b41) the lane's draw reads 30 of 30 and
+18 of 20, survivors 95 and 99; in one earlier lane run mutant 6 survived
+once, so its catch is marginal. The top bench took 29.4 s for the nine
+runs.
+
 A probe by the bench found that after a lane reset of the minimum length
 (3 ns) the code FIFO put out two codes from before the reset. The read
 side now waits until the core side's crossing reset has been asserted and
-released (rtl/lane/code_fifo.sv), and all nine runs pass on the fix.
+released (rtl/lane/code_fifo.sv), and all nine runs pass on the fix. The
+bench now checks after every lane and core reset that fe_code shows 0
+until the first new code and then follows the stream; on the previous
+code FIFO this check fails 32 times in reset_sweep_io. Every run also
+checks the launch and capture edges of fe_code and pi_fclk, the
+relationship behind the multicycle exception on fe_code.
 
-Not run yet: coverage, gate-level simulation, the four-state Icarus
-check.
+Not run yet: coverage, the four-state Icarus check, and gate-level
+simulation on a netlist built from the fixed RTL (a gate-level run on the
+netlist synthesized before the code FIFO fix fails the strict reset
+check, as the RTL before the fix does).
