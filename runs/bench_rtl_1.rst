@@ -58,7 +58,8 @@ a better test in the new run ``edges``:
      - survives: bank_ready and the lane's reset always move together
    * - lane bin_tracker.sv:58, write-back count taken as done
      - none
-     - survives: the fourth bank_wnext always precedes the last word load
+     - survived the run edges; caught once the strict reset check of
+       commit d643b41 was in
    * - top tap_bank.sv:413, default of the read data selector
      - held-bin read-back of every word on every lane
      - survives: changes ring_rdata only outside the cycle it is sampled
@@ -67,7 +68,7 @@ a better test in the new run ``edges``:
      - survives: cleared one edge after reset by the CLEAR state
 
 After the new run: top 28 of 30 (all) and 20 of 20 (control); lane 30 of
-30 and 17 of 20. The five survivors left change nothing that the ports can
+30 and 17 of 20. The survivors left change nothing that the ports can
 show, for the reasons in the table; they remain listed here.
 
 With the final bench (commit d643b41) the lane's draw reads 30 of 30 and
