@@ -8,7 +8,8 @@ FLOW_VARIANT ?= base
 # The platform overwrites DONT_USE_CELLS from a design configuration.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Run ORFS serially: under a parallel make it starts two Yosys runs in one folder
+ORFS = TMPDIR=/tmp $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 LANE = $(ORFS) DESIGN_CONFIG=flow/canceller_lane/config.mk WORK_HOME=build/canceller_lane
 TOP = $(ORFS) DESIGN_CONFIG=flow/jitter_canceller/config.mk WORK_HOME=build/jitter_canceller
