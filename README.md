@@ -64,7 +64,8 @@ lock,design,bench,mutants` on both levels; the lane's flow through
 placement with its constraint, macro and supply checks; the floorplan and
 scan check on the placed lane and the tests that show each check failing
 on a bad input; the top's synthesis; and `signoff run --early` on both
-levels.
+levels. On a fresh clone of commit 1c1ded5 with an empty HOME it took 12 min
+22 s of wall time.
 
 ## Layout of the repository
 
