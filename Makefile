@@ -19,6 +19,9 @@ LANE_REPORTS = build/canceller_lane/reports/asap7/canceller_lane/$(FLOW_VARIANT)
 TOP_RESULTS = build/jitter_canceller/results/asap7/jitter_canceller/$(FLOW_VARIANT)
 TOP_REPORTS = build/jitter_canceller/reports/asap7/jitter_canceller/$(FLOW_VARIANT)
 
+# Sign-off scripts and their make targets
+include $(sort $(wildcard mk/*.mk))
+
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-report
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-report
 .PHONY: floorplan-files check-floorplan check-floorplan-catches ci-flow ci-flow-catches

@@ -45,8 +45,9 @@ module register_file #(
   input  logic [7:0][15:0]  tap_rdata
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    SELECT,
     DECODE,
     WAIT_HIST,
     WAIT_TAP
@@ -73,6 +74,7 @@ module register_file #(
   logic [3:0]  offset;
   logic [2:0]  bank;
   logic [15:0] read_value;
+  logic [7:0][15:0] lane_field;
   logic [15:0] lane_value;
   logic        write_align;
   logic [7:0]  write_control;
@@ -173,17 +175,24 @@ module register_file #(
     end
   end
 
-  // Read multiplexer
-  always_comb begin
-    case (offset)
-      4'd0: lane_value = {10'd0, cfg_hyst[lane], cfg_mu[lane], cfg_adapt[lane]};
-      4'd1: lane_value = {9'd0, cfg_deadzone[lane]};
-      4'd2: lane_value = {4'd0, delay[lane]};
-      4'd3: lane_value = {10'd0, stat_bin[lane]};
-      4'd4: lane_value = stat_swaps[lane];
-      default: lane_value = {stat_drops[lane], stat_repeats[lane]};
-    endcase
+  // Select each lane's field a cycle ahead
+  // The status buses come from all eight lanes across the die, so the
+  // field is picked beside each lane first and the lane in the next cycle.
+  always_ff @(posedge core_clk) begin
+    for (int index = 0; index < 8; index++) begin
+      case (offset)
+        4'd0: lane_field[index] <= {10'd0, cfg_hyst[index], cfg_mu[index], cfg_adapt[index]};
+        4'd1: lane_field[index] <= {9'd0, cfg_deadzone[index]};
+        4'd2: lane_field[index] <= {4'd0, delay[index]};
+        4'd3: lane_field[index] <= {10'd0, stat_bin[index]};
+        4'd4: lane_field[index] <= stat_swaps[index];
+        default: lane_field[index] <= {stat_drops[index], stat_repeats[index]};
+      endcase
+    end
   end
+
+  // Read multiplexer
+  assign lane_value = lane_field[lane];
 
   always_comb begin
     read_value = 16'd0;
@@ -228,8 +237,12 @@ module register_file #(
       case (state)
         IDLE: begin
           if (request_edge) begin
-            state <= DECODE;
+            state <= SELECT;
           end
+        end
+
+        SELECT: begin
+          state <= DECODE;
         end
 
         DECODE: begin
