@@ -5,8 +5,9 @@ NUM_CORES ?= 8
 FLOW_VARIANT ?= base
 
 # Flops map to DFFHQx4, which has no scan twin, unless it is barred here
+# SLVT is kept for the cells that the RTL instantiates.
 # The platform overwrites DONT_USE_CELLS from a design configuration.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 
 # Run ORFS serially: under a parallel make it starts two Yosys runs in one folder
 ORFS = TMPDIR=/tmp $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -102,10 +102,12 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]
 set_output_delay {*}$lane -max $scan_budget [get_ports {scan_out[4]}]
 set_output_delay {*}$lane -min 0 [get_ports {scan_out[4]}]
 
-if {$scan_mode eq "flow" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
-  # Leave fe_code out of the flow's timing until the tree is built
-  # With ideal clocks pi_fclk has none of its real latency, and its cells
-  # are under dont_touch, so repair could only chase a false 150 ps miss.
+if {$scan_mode eq "flow"} {
+  # Leave fe_code out of the flow's timing
+  # The flow loads the slow and fast corners together, which mixes their
+  # latencies on the generated pi_fclk (a false 110 ps miss each way), and
+  # the code and clock cells are under dont_touch anyway. The window is
+  # judged with one corner loaded, by sign-off and the fe skew check.
   set_false_path -to [get_ports {fe_code[*]}]
 }
 

@@ -3,8 +3,8 @@
 source $::env(FLOW_SCRIPTS)/derate.tcl
 
 # Keep the code and clock output cells exactly as instantiated, and keep
-# buffers off their port nets, so that every code bit and pi_fclk leave
-# through the same cells. Global connection skips cells under dont_touch,
+# buffers off the nets that they drive, so that every code bit and pi_fclk
+# leave through the same cells and wires. Global connection skips cells under dont_touch,
 # so their supplies are joined first.
 set forwarded [get_cells -quiet {u_forwarded_clock.*}]
 if {[llength $forwarded]} {
@@ -12,6 +12,7 @@ if {[llength $forwarded]} {
   add_global_connection -net VSS -inst_pattern {u_forwarded_clock\..*} -pin_pattern {^VSS$} -ground
   global_connect
   set_dont_touch $forwarded
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $forwarded -filter "direction == output"]]
   set_dont_touch [get_nets {fe_code[*] pi_fclk}]
   puts "Forwarded clock: [llength $forwarded] cells kept"
 }
