@@ -153,10 +153,10 @@ bench:
 	signoff run signoff/jitter_canceller.toml --only lock,design,bench --out build/signoff/top_bench
 
 lane-function:
-	signoff run signoff/canceller_lane.toml --only lock,design,bench,mutants -j 3 --out build/signoff/lane_function
+	signoff run signoff/canceller_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/lane_function
 
 top-function:
-	signoff run signoff/jitter_canceller.toml --only lock,design,bench,mutants -j 3 --out build/signoff/top_function
+	signoff run signoff/jitter_canceller.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/top_function
 
 # Constraints and taps of both levels on what CI builds
 early:

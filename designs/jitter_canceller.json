@@ -137,7 +137,8 @@
       "+test=bins_reset",
       "+test=reset_sweep_io",
       "+test=reset_sweep_core",
-      "+test=edges"
+      "+test=edges",
+      "+test=reset_history"
     ]
   },
   "spec": "doc/plan.rst",

@@ -618,7 +618,8 @@ request or pointer survives a reset of one side.
    * - core_rst_n
      - everything on core_clk: lanes' datapaths and taps (held bin 0,
        taps 0), controllers, SRAM clear (256 cycles, ``bank_ready`` low),
-       registers to their reset values, delay line, history; the core
+       registers to their reset values, delay line, history (a HIST
+       read of a word not written since the reset returns 0); the core
        sides of all crossings and, through them, the code FIFO write
        pointers, the ripple FIFO and the ring handshake. An access in
        flight is answered with status 0x01.

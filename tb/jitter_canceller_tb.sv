@@ -3833,6 +3833,168 @@ module jitter_canceller_tb;
     wait_cycles(200);
   endtask
 
+  // HIST samples read back after an ALIGN write that raced the core reset release
+  localparam int FIT_READS = 23;
+  localparam int FIT_STEP = 6;
+  localparam int FIT_ALIGN = 63;
+  localparam int RACE_WRITES = 16;
+  int fit_value [FIT_READS];
+
+  // Count the fits to the ramp delayed by 0 before the change sample and by FIT_ALIGN from it on, with 0 wherever
+  // the delayed sample comes before the first one after the reset
+  function automatic void fit_align_change(input int change_lo, input int change_hi, output int fits,
+                                           output int first_change, output int last_change);
+    fits = 0;
+    first_change = NEVER;
+    last_change = -1;
+    for (int start = 0; start < 64; start++) begin
+      for (int change = change_lo; change <= change_hi; change++) begin
+        int origin;
+        bit have_origin;
+        bit ok;
+        have_origin = 0;
+        origin = 0;
+        ok = 1;
+        for (int j = 0; j < FIT_READS && ok; j++) begin
+          int source;
+          source = FIT_STEP * j < change ? FIT_STEP * j : FIT_STEP * j - FIT_ALIGN;
+          if (source < start) begin
+            if (fit_value[j] != 0) ok = 0;
+          end else if (!have_origin) begin
+            origin = (fit_value[j] - 2 * (source - start)) & 255;
+            have_origin = 1;
+          end else if (fit_value[j] != ((origin + 2 * (source - start)) & 255)) begin
+            ok = 0;
+          end
+        end
+        if (ok) begin
+          fits++;
+          if (change < first_change) first_change = change;
+          if (change > last_change) last_change = change;
+        end
+      end
+    end
+  endfunction
+
+  // History cleared by core_rst_n, and ALIGN writes racing the end of core_rst_n
+  task automatic test_reset_history();
+    int stale_index [3];
+    logic [15:0] stale_value [3];
+    logic [7:0] status;
+    logic [15:0] value;
+    bit answered;
+    bit stale_seen;
+    int fitted;
+    int early;
+    int done_count;
+    bring_up(0);
+    for (int l = 0; l < lane_count; l++) go_lost(l, "");
+
+    // Let the history wrap, so that every word holds samples from before the reset
+    progress("reset_history: history filled once with random ripple");
+    while (p_now < core_release_p + 4400) @(posedge core_clk);
+    stale_index[0] = 1500;
+    stale_index[1] = 2600;
+    stale_index[2] = 3700;
+    stale_seen = 0;
+    for (int i = 0; i < 3; i++) begin
+      reg_read(16'(16'h4000 + stale_index[i]), stale_value[i]);
+      if (stale_value[i] != 0) stale_seen = 1;
+    end
+    if (!stale_seen) note("every HIST sample read before core_rst_n was 0, the cleared history is not told apart");
+
+    // Words not written since the reset read 0
+    progress("reset_history: HIST of words not written since core_rst_n");
+    pulse_resets(RESET_CORE, '0, 40.0, 0.0, 0.0, 0.0);
+    reference_core_reset();
+    wait_cycles(60);
+    for (int i = 0; i < 3; i++) begin
+      reg_read(16'(16'h4000 + stale_index[i]), value);
+      if (value != 16'h0000) begin
+        fail($sformatf("HIST %0d read 0x%04h after core_rst_n, before its word was written again (0x%04h before the reset)",
+                       stale_index[i], value, stale_value[i]));
+      end else begin
+        check_count[CK_REPLAY]++;
+      end
+    end
+
+    // ALIGN writes whose request ends while the core side leaves reset
+    progress("reset_history: ALIGN 63 written across the end of core_rst_n, HIST after it");
+    ripple_mode = RIPPLE_RAMP;
+    wait_cycles(100);
+    fitted = 0;
+    early = 0;
+    done_count = 0;
+    for (int i = 0; i < RACE_WRITES; i++) begin
+      real lead;
+      int p_sent;
+      int p_answer;
+      lead = 62.0 - 3.7 * i;
+      @(posedge ring_clk);
+      fork
+        begin
+          #(lead);
+          pulse_resets(RESET_CORE, '0, 40.0, 0.0, 0.0, 0.0);
+        end
+        begin
+          #(4.0 * ring_period + 1.0);
+          ring_raw(1'b1, 16'h0001, 16'(FIT_ALIGN), status, value, answered, 1500.0);
+        end
+      join
+      p_sent = access_p_sent;
+      p_answer = p_now;
+      reference_core_reset();
+
+      // Status 0x01 leaves ALIGN at its reset value, 0x00 means the write was done
+      if (!answered || (status != 8'h00 && status != 8'h01)) begin
+        fail($sformatf("ALIGN write with core_rst_n from %0.1f ns before its fifth byte answered %0d status 0x%02h",
+                       10.0 * ring_period - lead, answered, status));
+        continue;
+      end
+      if (status == 8'h00) done_count++;
+      reg_read(16'h0001, value);
+      if (value[5:0] != (status == 8'h00 ? 6'(FIT_ALIGN) : 6'd0)) begin
+        fail($sformatf("ALIGN write answered status 0x%02h, then ALIGN read %0d", status, value[5:0]));
+      end else begin
+        check_count[CK_REPLAY]++;
+      end
+      if (status != 8'h00 || fitted >= 2) begin
+        wait_cycles(20);
+        continue;
+      end
+
+      // The window takes the ramp undelayed, then delayed by 63, with 0 for samples from before the reset
+      begin
+        int fits;
+        int first_change;
+        int last_change;
+        bit extended;
+        extended = 1;
+        for (int j = 0; j < FIT_READS; j++) begin
+          reg_read(16'(16'h4000 + FIT_STEP * j), value);
+          if (value[15:8] != {8{value[7]}}) extended = 0;
+          fit_value[j] = int'(value[7:0]);
+        end
+        if (!extended) fail("HIST sample after core_rst_n not sign-extended");
+        fit_align_change(p_sent - core_release_p - 12, p_answer - core_release_p + 2, fits, first_change,
+                         last_change);
+        if (fits == 0) begin
+          fail($sformatf("HIST samples 0 to %0d after core_rst_n fit no ALIGN change from 0 to %0d during the write: %p",
+                         FIT_STEP * (FIT_READS - 1), FIT_ALIGN, fit_value));
+        end else begin
+          check_count[CK_ALIGN]++;
+          if (last_change < FIT_ALIGN) early++;
+        end
+        progress($sformatf("reset_history: ALIGN %0d in effect from sample %0d to %0d after core_rst_n (%0d fits)",
+                           FIT_ALIGN, first_change, last_change, fits));
+        fitted++;
+      end
+    end
+    progress($sformatf("reset_history: %0d of %0d ALIGN writes done, the others answered 0x01", done_count, RACE_WRITES));
+    if (early == 0) note("no ALIGN write took effect before the delay line had filled after core_rst_n");
+    wait_ready();
+  endtask
+
   //--------------------------------------------------------------------------
   // Main sequence
   //--------------------------------------------------------------------------
@@ -3921,6 +4083,7 @@ module jitter_canceller_tb;
       "slips": watchdog_ns = 50000.0;
       "bins_reset": watchdog_ns = 40000.0;
       "edges": watchdog_ns = 60000.0;
+      "reset_history": watchdog_ns = 40000.0;
       default: watchdog_ns = 90000.0;
     endcase
     fork
@@ -3940,6 +4103,7 @@ module jitter_canceller_tb;
       "reset_sweep_io": test_reset_sweep(1'b0);
       "reset_sweep_core": test_reset_sweep(1'b1);
       "edges": test_edges();
+      "reset_history": test_reset_history();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(300);
