@@ -661,15 +661,32 @@ Forwarded clock
 
 pi_fclkN has the frequency of lane_clkN and rises at its falling edge.
 Two toggle flops on the same lane_clk leaf net as the code flops make it.
-The rising-edge toggle is a DFFHQNx1 and the falling-edge toggle a
-DFFLQNx1, so no inverter sits in the clock path. An XOR2x1 combines the
-two and a BUFx4f drives the port. Every fe_code bit leaves through the
-same cell types: its DFFHQNx1, an XOR2x1 whose second input is held low by
-a TIELOx1 and kept by dont_touch, and a BUFx4f. The code edge and the
-clock edge then differ only by the clock-to-output difference of DFFLQN
-and DFFHQN (about 11 ps at SS), the XOR2 input pin and the rise and fall
-asymmetry of the leaf clock. These stay well inside the ±40 ps of the
-front-end budget.
+The rising-edge toggle is a DFFHQNx2 and the falling-edge toggle a
+DFFLQNx2, so no inverter sits in the clock path. An XOR2x1 combines the
+two and a BUFx6f drives the port. Every fe_code bit leaves through the
+same cell types: its DFFHQNx2, an XOR2x1 whose second input is held high
+by a TIEHIx1 and kept by dont_touch, and a BUFx6f. All of these cells are
+SLVT, because the 5% OCV derate acts on the whole path from the leaf to
+the port and a shorter path loses less of the window to it.
+
+The XOR2 arcs set the margin. pi_fclk rises through the non-inverting arc
+of its XOR2 on one edge and through the inverting arc on the next, since
+the other toggle alternates between 0 and 1. The two arcs differ by about
+10 ps at SS. Each code bit always takes the inverting arcs, whose falling
+output is fast and whose rising output is slow. With the inputs held high
+the code sits nearer the middle of the window than with them held low,
+where it would lead the setup check by about 10 ps.
+
+The window leaves little room at SS. The setup check subtracts the 30 ps
+setup uncertainty and the hold check the 8 ps hold uncertainty, so
+arrival of the code minus arrival of the clock must lie between -32 ps and
++10 ps, with the OCV derate on both paths. At placement the lane reads
++4.0 ps setup and -0.1 ps hold slack at SS, and +8.5 ps and +10.9 ps at
+FF (run lane-cts-2). The cells are therefore placed by a script of the
+flow, each group in the order of its pins: the nine buffers in the bottom
+row beside the pins, the nine XOR2 cells above them, the ten flops in
+the next two rows and the tie cells above those. After the tree is
+built, one leaf buffer of their own drives the ten flops.
 
 In the SDC, pi_fclkN is a generated clock on its port with edges 2, 3 and
 4 of lane_clkN. The code is timed against the pi_fclk rising edge, 500 ps

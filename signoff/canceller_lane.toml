@@ -2,10 +2,14 @@
 include = "signoff/canceller_lane.limits.toml"
 design = "designs/canceller_lane.json"
 
+# The flow variant whose results are judged
+[vars]
+variant = "base"
+
 [files]
-synth = "build/canceller_lane/results/asap7/canceller_lane/base/1_2_yosys.v"
-odb = "build/canceller_lane/results/asap7/canceller_lane/base/6_final.odb"
-gds = "build/canceller_lane/results/asap7/canceller_lane/base/6_final.gds"
+synth = "build/canceller_lane/results/asap7/canceller_lane/$variant/1_2_yosys.v"
+odb = "build/canceller_lane/results/asap7/canceller_lane/$variant/6_final.odb"
+gds = "build/canceller_lane/results/asap7/canceller_lane/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

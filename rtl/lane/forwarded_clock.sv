@@ -212,7 +212,7 @@ module forwarded_clock (
     .QN  (rise_q_n)
   );
 
-  DFFLQNx2_ASAP7_75t_SL u_fall_toggle (
+  DFFLQNx1_ASAP7_75t_SL u_fall_toggle (
     .CLK (lane_clk),
     .D   (fall_d),
     .QN  (fall_q_n)
