@@ -662,7 +662,9 @@ Forwarded clock
 pi_fclkN has the frequency of lane_clkN and rises at its falling edge.
 Two toggle flops on the same lane_clk leaf net as the code flops make it.
 The rising-edge toggle is a DFFHQNx2 and the falling-edge toggle a
-DFFLQNx2, so no inverter sits in the clock path. An XOR2x1 combines the
+DFFLQNx1, so no inverter sits in the clock path. The smaller falling
+toggle moves the clock edge about 1 ps later against the code, which
+centres the window at SS (lane-route-1). An XOR2x1 combines the
 two and a BUFx6f drives the port. Every fe_code bit leaves through the
 same cell types: its DFFHQNx2, an XOR2x1 whose second input is held high
 by a TIEHIx1 and kept by dont_touch, and a BUFx6f. All of these cells are

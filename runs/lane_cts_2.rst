@@ -89,3 +89,33 @@ a time by sign-off and by the project's fe skew check.
 Hold repair after the tree inserted 2,825 buffers (+8% area) with a 15 ps
 margin, mostly on scan shift paths. The window at SS is still within a
 picosecond of its edge and will be judged again on the routed database.
+
+Routed (lane-route-1)
+---------------------
+
+Routed and extracted by the flow (6_final.spef, one corner loaded), the
+window read +4.6 ps setup and -0.3 ps hold at SS, +5.8 / +14.0 ps at FF.
+Every other path met (setup WNS 0, worst hold +9.4 ps at FF). The
+falling toggle was then swapped on that database to find the centre:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Falling toggle or clock XOR2
+     - SS setup (ps)
+     - SS hold (ps)
+   * - DFFLQNx2 (routed)
+     - +4.6
+     - -0.3
+   * - DFFLQNx1
+     - +2.7
+     - +0.65
+   * - DFFLQNx3
+     - +11.5
+     - -7.0
+   * - clock XOR2x2
+     - +8.7
+     - -12.7
+
+The RTL now has a DFFLQNx1 falling toggle, and the lane was built again
+from synthesis.
