@@ -18,7 +18,12 @@ create_clock -name lane_clk -period $period [get_ports lane_clk]
 # below, half a period ahead of the real sampling edge. The timing views
 # leave it out, because write_timing_model turns a clock on an output
 # into arcs from that output to itself.
-if {!$views} {
+# In shift mode the clock keeps its real edges, since the front end takes
+# no code and the output budget only has to hold for half a cycle.
+if {!$views && $scan_mode eq "shift"} {
+  create_generated_clock -name pi_fclk -source [get_ports lane_clk] \
+    -edges {2 3 4} [get_ports pi_fclk]
+} elseif {!$views} {
   set half [expr {$period / 2.0}]
   create_generated_clock -name pi_fclk -source [get_ports lane_clk] \
     -edges {2 3 4} -edge_shift [list -$half -$half -$half] [get_ports pi_fclk]

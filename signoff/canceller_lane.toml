@@ -88,3 +88,26 @@ output_pct = [0, 40]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Clock-domain crossings between core_clk and lane_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_code_fifo.write_gray", "u_code_fifo.repeat_gray", "u_code_fifo.drop_gray"]
+reason = "Gray write pointer of the code FIFO and Gray slip counts, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_code_fifo.memory"]
+to = ["u_code_fifo.held_code", "u_forwarded_clock.u_code_flop_*"]
+reason = "code FIFO words, read only at a pointer that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+to = ["u_lane_reset_sync.stage1"]
+reason = "asynchronous lane reset into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_n_q", "u_code_fifo.core_crossing_reset", "u_code_fifo.lane_crossing_reset"]
+reason = "each side's crossing reset into a two-flop synchronizer on the other side"

@@ -117,8 +117,10 @@ dict for {clock indices} $chains {
       set in_net [odb::dbNet_create $block $scan_in]
       $in_term connect $in_net
     }
-    set previous [odb::dbNet_create $block "${scan_in}_chain"]
-    ::scan_buffer $block $db "${scan_in}_buffer" $in_net $previous [::scan_pin_center $block $scan_in]
+    # Name the new cells and nets without brackets, which SPEF and Verilog
+    # escape differently, so that a reader of both would lose them
+    set previous [odb::dbNet_create $block "scan_in_${index}_chain"]
+    ::scan_buffer $block $db "scan_in_${index}_buffer" $in_net $previous [::scan_pin_center $block $scan_in]
     foreach inst $ordered {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
@@ -132,7 +134,7 @@ dict for {clock indices} $chains {
     set scan_out "scan_out\[$index\]"
     set out_net [[$block findBTerm $scan_out] getNet]
     ::scan_release $out_net
-    ::scan_buffer $block $db "${scan_out}_buffer" $previous $out_net [::scan_pin_center $block $scan_out]
+    ::scan_buffer $block $db "scan_out_${index}_buffer" $previous $out_net [::scan_pin_center $block $scan_out]
 
     set names [lmap inst $ordered {string map {\\ {}} [$inst getName]}]
     puts $definition "chain $index $clock [llength $ordered]: $scan_in [join $names] $scan_out"

@@ -1,0 +1,131 @@
+# Own checks beside sign-off: flat timing, skews, utilization and Vt mix
+
+CHECKS = build/checks
+CHECKS_THREADS ?= 2
+
+# Inputs, final views by default
+CHECKS_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+CHECKS_LANE_SPEF ?= $(LANE_RESULTS)/6_final.spef
+CHECKS_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+CHECKS_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+CHECKS_LANE_ODB ?= $(LANE_RESULTS)/4_cts.odb
+CHECKS_TOP_ODB ?= $(TOP_RESULTS)/4_cts.odb
+
+# Every timing run names its inputs and clears the settings that only the
+# bad cases and development runs use
+CHECK_INPUTS = CHECK_NO_SPEF=0 CHECK_SDC= CHECK_EDIT= \
+  CHECK_LANE_NETLIST=$(CHECKS_LANE_NETLIST) CHECK_LANE_SPEF=$(CHECKS_LANE_SPEF) \
+  CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECK_TOP_SPEF=$(CHECKS_TOP_SPEF)
+STA_CHECK = CHECK_OUT=$(CHECKS) sta -no_splash -threads $(CHECKS_THREADS) -exit
+ODB_CHECK = CHECK_OUT=$(CHECKS) CHECK_EDIT= openroad -no_splash -no_init -threads $(CHECKS_THREADS) -exit
+
+.PHONY: own-checks own-checks-catches checks-netlists
+.PHONY: check-flat-timing check-fe-skew check-fe-skew-lane check-clock-skew check-utilization check-slvt
+.PHONY: check-flat-timing-catches check-fe-skew-catches check-clock-skew-catches check-utilization-catches check-slvt-catches
+
+# Each target runs every level, mode and corner, and fails if any of them does
+check-flat-timing:
+	status=0; \
+	for run in func:ss func:ff shift:ss shift:ff; do \
+	  $(CHECK_INPUTS) CHECK_LEVEL=top CHECK_MODE=$${run%:*} CHECK_CORNER=$${run#*:} \
+	    $(STA_CHECK) scripts/checks/flat_timing.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-fe-skew:
+	status=0; \
+	for corner in ss ff; do \
+	  $(CHECK_INPUTS) CHECK_LEVEL=top CHECK_CORNER=$$corner $(STA_CHECK) scripts/checks/fe_skew.tcl || status=1; \
+	done; \
+	exit $$status
+
+# The same measurement on the lane alone, at its own ports
+check-fe-skew-lane:
+	status=0; \
+	for corner in ss ff; do \
+	  $(CHECK_INPUTS) CHECK_LEVEL=lane CHECK_CORNER=$$corner $(STA_CHECK) scripts/checks/fe_skew.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-clock-skew:
+	status=0; \
+	for corner in ss ff; do \
+	  $(CHECK_INPUTS) CHECK_LEVEL=top CHECK_CORNER=$$corner $(STA_CHECK) scripts/checks/clock_skew.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-utilization:
+	status=0; \
+	CHECK_LEVEL=lane CHECK_ODB=$(CHECKS_LANE_ODB) $(ODB_CHECK) scripts/checks/utilization.tcl || status=1; \
+	CHECK_LEVEL=top CHECK_ODB=$(CHECKS_TOP_ODB) $(ODB_CHECK) scripts/checks/utilization.tcl || status=1; \
+	exit $$status
+
+check-slvt:
+	status=0; \
+	CHECK_LEVEL=lane CHECK_ODB=$(CHECKS_LANE_ODB) $(ODB_CHECK) scripts/checks/slvt_share.tcl || status=1; \
+	CHECK_LEVEL=top CHECK_ODB=$(CHECKS_TOP_ODB) $(ODB_CHECK) scripts/checks/slvt_share.tcl || status=1; \
+	exit $$status
+
+own-checks:
+	status=0; \
+	for target in check-flat-timing check-fe-skew check-clock-skew check-utilization check-slvt; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# Bad inputs that each check must reject
+CATCHES = $(CHECKS)/catches
+STA_CATCH = CHECK_OUT=$(CATCHES) sta -no_splash -threads $(CHECKS_THREADS) -exit
+ODB_CATCH = CHECK_OUT=$(CATCHES) openroad -no_splash -no_init -threads $(CHECKS_THREADS) -exit
+
+check-flat-timing-catches:
+	mkdir -p $(CATCHES)
+	! $(CHECK_INPUTS) CHECK_SDC=tests/cases/checks_func_tight.sdc CHECK_LEVEL=top \
+	  CHECK_MODE=func CHECK_CORNER=ss $(STA_CATCH) scripts/checks/flat_timing.tcl > $(CATCHES)/flat_timing.log 2>&1
+	grep -q "flat_timing: FAIL  negative slack in func at ss" $(CATCHES)/flat_timing.log
+	@echo "check-flat-timing-catches: the 400 ps core_clk period was caught"
+
+check-fe-skew-catches:
+	mkdir -p $(CATCHES)
+	! $(CHECK_INPUTS) CHECK_EDIT=tests/cases/checks_lane_slow_code_buffer.tcl CHECK_LEVEL=lane \
+	  CHECK_CORNER=ss $(STA_CATCH) scripts/checks/fe_skew.tcl > $(CATCHES)/fe_skew.log 2>&1
+	grep -q "low -[0-9.]* ps (fe_code\[3\] .*OUT OF WINDOW" $(CATCHES)/fe_skew.log
+	grep -q "fe_skew: FAIL  1 of 1 lanes outside" $(CATCHES)/fe_skew.log
+	@echo "check-fe-skew-catches: the slow fe_code[3] buffer was caught"
+
+check-clock-skew-catches:
+	mkdir -p $(CATCHES)
+	! $(CHECK_INPUTS) CHECK_EDIT=tests/cases/checks_lane_slow_clock_leaf.tcl CHECK_LEVEL=lane \
+	  CHECK_CORNER=ss $(STA_CATCH) scripts/checks/clock_skew.tcl > $(CATCHES)/clock_skew.log 2>&1
+	grep -q "clock_skew: lane_clk .* OVER" $(CATCHES)/clock_skew.log
+	grep -q "clock_skew: FAIL " $(CATCHES)/clock_skew.log
+	@echo "check-clock-skew-catches: the slow lane_clk leaf was caught"
+
+check-utilization-catches:
+	mkdir -p $(CATCHES)
+	! CHECK_EDIT=tests/cases/checks_lane_half_core.tcl CHECK_LEVEL=lane \
+	  CHECK_ODB=$(CHECKS_LANE_ODB) $(ODB_CATCH) scripts/checks/utilization.tcl > $(CATCHES)/utilization.log 2>&1
+	grep -q "utilization: FAIL  lane utilization" $(CATCHES)/utilization.log
+	@echo "check-utilization-catches: the halved lane core was caught"
+
+check-slvt-catches:
+	mkdir -p $(CATCHES)
+	! CHECK_EDIT=tests/cases/checks_lane_slvt_swap.tcl CHECK_LEVEL=lane \
+	  CHECK_ODB=$(CHECKS_LANE_ODB) $(ODB_CATCH) scripts/checks/slvt_share.tcl > $(CATCHES)/slvt_share.log 2>&1
+	grep -q "slvt_share: FAIL  lane SLVT share" $(CATCHES)/slvt_share.log
+	@echo "check-slvt-catches: the SLVT swap was caught"
+
+own-checks-catches: check-flat-timing-catches check-fe-skew-catches check-clock-skew-catches \
+  check-utilization-catches check-slvt-catches
+
+# Netlists and parasitics estimated from placement, for runs before the
+# final views exist: give the files to CHECKS_LANE_NETLIST, CHECKS_LANE_SPEF,
+# CHECKS_TOP_NETLIST and CHECKS_TOP_SPEF. Figures from them are estimates.
+CHECKS_LANE_STAGE ?= 4_cts
+CHECKS_TOP_STAGE ?= 3_place
+checks-netlists:
+	mkdir -p $(CHECKS)/stage
+	CHECK_ODB=$(LANE_RESULTS)/$(CHECKS_LANE_STAGE).odb CHECK_NETLIST=$(CHECKS)/stage/canceller_lane_$(CHECKS_LANE_STAGE).v \
+	  CHECK_SPEF=$(CHECKS)/stage/canceller_lane_$(CHECKS_LANE_STAGE).spef $(ODB_CHECK) scripts/checks/write_netlist.tcl
+	CHECK_ODB=$(TOP_RESULTS)/$(CHECKS_TOP_STAGE).odb CHECK_NETLIST=$(CHECKS)/stage/jitter_canceller_$(CHECKS_TOP_STAGE).v \
+	  CHECK_SPEF=$(CHECKS)/stage/jitter_canceller_$(CHECKS_TOP_STAGE).spef $(ODB_CHECK) scripts/checks/write_netlist.tcl
