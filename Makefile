@@ -187,3 +187,45 @@ ci-layout:
 
 ci:
 	$(MAKE) -j 4 model-test lane-function top-function ci-layout
+
+# Full build: every level from a clean checkout to GDS, then sign-off and
+# the project's own checks. The lane's views feed the top, so the lane
+# comes first; a failing step does not stop the later ones.
+.PHONY: lane-gds top-gds signoff-lane signoff-top signoff-scripts signoff
+
+lane-gds:
+	$(MAKE) lane-synth
+	$(MAKE) lane-place
+	$(MAKE) lane-cts
+	$(MAKE) lane-route
+	$(MAKE) lane-final
+	$(MAKE) lane-views VIEW_STAGE=6_final
+
+top-gds:
+	$(MAKE) top-synth
+	$(MAKE) top-place
+	$(MAKE) top-cts
+	$(MAKE) top-route
+	$(MAKE) top-final
+
+signoff-lane:
+	signoff run signoff/canceller_lane.toml --out build/signoff/canceller_lane
+
+signoff-top:
+	signoff run signoff/jitter_canceller.toml --out build/signoff/jitter_canceller
+
+signoff-scripts:
+	status=0; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) check-scan-shift || status=1; \
+	$(MAKE) check-reset-x || status=1; \
+	exit $$status
+
+signoff:
+	status=0; \
+	$(MAKE) lane-gds || status=1; \
+	$(MAKE) signoff-lane || status=1; \
+	$(MAKE) top-gds || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status

@@ -39,6 +39,7 @@ include flow/canceller_lane/floorplan.mk
 export FOOTPRINT_TCL = flow/canceller_lane/floorplan.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PDN_TCL = flow/canceller_lane/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
