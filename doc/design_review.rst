@@ -4,7 +4,9 @@ Design review
 Each row is a fault shown on a concrete case, with the fix now in the
 design and the test or run that covers it. Rows R1 to R10 come from the
 review of the architecture, rows R11 to R15 from the review of the plan
-that followed.
+that followed. Row R16 was found in the lane's clock tree run and changes
+the forwarded-clock structure of the plan; that change has not had a
+review of its own.
 
 Architecture
 ------------
@@ -31,11 +33,13 @@ Architecture
        types as pi_fclk, on the same lane_clk leaf net. The falling-edge
        toggle is a DFFLQN without an inverter. The code is timed against
        the pi_fclk rising edge at SS and FF.
-     - signoff slack on the fe ports at both levels and the project's
-       code-to-clock skew script on all eight lanes at SS and FF, neither
-       run yet. The trial tree (run lane-cts-trial) misses the window,
-       which stays open. Every bench run checks that each code changes at
-       a lane_clk rising edge and pi_fclk rises at the falling edge.
+     - signoff slack on the fe ports: the lane passes at SS and FF in
+       lane-signoff-2 (+2.7 ps setup, +0.6 ps hold at SS); the top is run
+       in top-signoff-1. make check-fe-skew-lane gives -7.3 to +31.4 ps at
+       SS and -5.4 to +15.9 ps at FF (checks-1); make check-fe-skew runs
+       all eight lanes at the top. Every bench run checks that each code
+       changes at a lane_clk rising edge and pi_fclk rises at the falling
+       edge. Row R16 covers the margin that the structure leaves.
    * - R2
      - high
      - The kit's SRAM models OR a written word into the old one. The clear
@@ -121,8 +125,9 @@ Architecture
        repair. Outlines are sized from the scan netlist area times the
        measured growth, plus the SRAM hold buffers.
      - make check-floorplan (scripts/check_floorplan.py) on the placed
-       design of each level; utilization after the tree and repair is
-       measured at the clock tree stage, not run yet.
+       design of each level, and make check-utilization after the tree
+       and repair: the lane reads 56.3% (checks-1, signoff placement of
+       lane-signoff-2 agrees).
    * - R9
      - medium
      - With 1% of the static drop for the lane and 2% for the top, a top
@@ -130,7 +135,10 @@ Architecture
        a lane used about 0.2%.
      - 0.5% for the lane and 2.5% for the top. Each bump is given as feed
        points over its pad footprint on the M9 straps.
-     - signoff ir at both levels, not run yet.
+     - signoff ir at both levels. The lane read 0.647% in lane-signoff-2,
+       over its 0.5%, in the east 5 um that the stock grid left without
+       an M5 strap; its own grid centres the straps (lane-signoff-3). The
+       top's drop is judged in top-signoff-1.
    * - R10
      - low
      - The lane's north edge carries about 470 pins on about 43 um, which
@@ -138,7 +146,8 @@ Architecture
      - The north pins alternate between M3 and M5, four tracks a pin on
        each layer.
      - make check-floorplan checks the pin layers. Global route of the
-       lane without overflow at its edges is not run yet.
+       lane (lane-route-1) had no overflow on any layer, and detailed
+       routing ended with 0 violations.
 
 Plan
 ----
@@ -192,7 +201,8 @@ Plan
      - Bench runs +test=reset_sweep_io and +test=reset_sweep_core: each
        reset alone and all together at its minimum length, swept across
        the cycles of a transfer, with an access in the first cycle after
-       each reset ends. signoff crossings is not run yet.
+       each reset ends. signoff crossings passes on the lane with every
+       crossing listed (lane-signoff-2).
    * - R14
      - medium
      - The lane froze when it requested a swap. A ring read of the held
@@ -215,3 +225,19 @@ Plan
      - SRAMs are placed upright only (R0, R180, MX, MY). The strip is
        redrawn at 45.36 um to hold the 42 um SRAM height.
      - make check-floorplan checks macro orientation on each placed level.
+   * - R16
+     - high
+     - With the code XOR2 inputs held low, RVT x1 flops and the cells
+       where the placer put them, each code bit took the slow
+       non-inverting XOR2 arc while pi_fclk alternates between its two
+       arcs, the code XOR2 output ran up to 10 um to its buffer, and code
+       and toggles hung on different leaves. The window against the
+       pi_fclk rising edge missed by -22.7 ps (setup) and -18.9 ps (hold)
+       at SS. The 30 ps setup and 8 ps hold uncertainty and the 5% OCV
+       derate leave only a few picoseconds of the ±40 ps window.
+     - The code XOR2 inputs are held high, the cells are SLVT (DFFHQNx2,
+       DFFLQNx1 falling toggle, BUFx6f), a flow script fixes them in the
+       bottom rows beside their pins, and after the tree one leaf buffer
+       of their own drives the ten flops (runs/lane_cts_2.rst).
+     - signoff slack at SS and FF on each level (lane-signoff-2: +2.7 ps
+       setup and +0.6 ps hold at SS), and make check-fe-skew at the top.
