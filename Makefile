@@ -229,3 +229,18 @@ signoff:
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
+
+# ECO on the routed lane: the forwarded-clock output buffers are swapped in
+# place to ECO_BUFFER and their nets routed again, in the flow variant eco1
+ECO_BUFFER ?= BUFx4_ASAP7_75t_SL
+ECO_VARIANT = eco1
+.PHONY: lane-eco
+lane-eco:
+	for dir in results logs reports objects; do \
+	  rm -rf build/canceller_lane/$$dir/asap7/canceller_lane/$(ECO_VARIANT); \
+	  cp -rp build/canceller_lane/$$dir/asap7/canceller_lane/$(FLOW_VARIANT) build/canceller_lane/$$dir/asap7/canceller_lane/$(ECO_VARIANT); \
+	done
+	rm -f build/canceller_lane/results/asap7/canceller_lane/$(ECO_VARIANT)/6_*
+	$(LANE) FLOW_VARIANT=$(ECO_VARIANT) run ECO_BUFFER=$(ECO_BUFFER) \
+	  RUN_SCRIPT=flow/scripts/lane_eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	$(MAKE) lane-final FLOW_VARIANT=$(ECO_VARIANT)

@@ -16,10 +16,16 @@ export FLOW_SDC = flow/jitter_canceller/flow.sdc
 # Macros: the lane abstract and the SRAMs
 LANE_VIEWS ?= build/canceller_lane/views
 LANE_LEF ?= build/canceller_lane/results/asap7/canceller_lane/base/canceller_lane.lef
+LANE_GDS ?= build/canceller_lane/results/asap7/canceller_lane/base/6_final.gds
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LANE_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(LANE_VIEWS)/canceller_lane_slow.lib
+
+# Merge the lane's layout when it exists; until then its cell stays empty
+# in the top's GDS, as the SRAMs' always do.
+export ADDITIONAL_GDS = $(wildcard $(LANE_GDS))
+export GDS_ALLOW_EMPTY = $(if $(wildcard $(LANE_GDS)),fakeram.*,fakeram.*|canceller_lane)
 
 # Libraries
 export ASAP7_USE_VT ?= LVT RVT
@@ -37,8 +43,9 @@ export SYNTH_HIERARCHICAL ?= 0
 include flow/jitter_canceller/floorplan.mk
 export FOOTPRINT_TCL = flow/jitter_canceller/floorplan.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_pre.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan_post.tcl
 export PDN_TCL = flow/jitter_canceller/pdn.tcl
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/top_tapcell_post.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MIN_ROUTING_LAYER = M2
@@ -46,15 +53,45 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY ?= 0.60
+
+# Place for timing only. The placer's congestion estimate counts every
+# tile over a lane as overflowed (58% of the tiles, the lanes' share of the
+# die), inflated the cells by 40% and diverged (GPL-0305). Congestion is
+# judged at global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/derate.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_post.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/derate.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_pre.tcl
 export SCAN_CHAINS = 40:core_clk 41:core_clk 42:core_clk 43:core_clk 44:rs_clk 45:ring_clk
 
 # Clock tree
-# Port budgets count from the mean register arrival, which exists once the
-# tree is built: cts_post.tcl reads the SDC again, then repairs timing.
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+# The tree builder clocks the top's registers alone. top_cts_post.tcl then
+# builds the lane spine, delays the register tree to the lanes' latency,
+# hangs the SRAMs on it, reads the SDC again for the port budgets and
+# repairs timing.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+
+# Build without dummy loads: one of them found no free site in the packed
+# delay line between the middle SRAMs (DPL-0036), and the balance after
+# the tree pads the branches instead
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
+
+# Mean core_clk latency (ps) from a lane's pin to its registers at the
+# slow corner, read on the lane's tree with a sharp edge at the pin (174 to
+# 239 ps)
+export LANE_CORE_CLOCK_LATENCY ?= 205
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+# One tile at the south edge can never clear: dsp5_votes[37] jogs one
+# track between its die pin and the abutting lane pin, where the lane
+# blocks every layer (capacity 0). The router is allowed to end with it.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_pre.tcl

@@ -40,7 +40,7 @@ module forwarded_clock (
     .Y (code_out[0])
   );
 
-  BUFx6f_ASAP7_75t_SL u_code_buffer_0 (
+  BUFx4_ASAP7_75t_SL u_code_buffer_0 (
     .A (code_out[0]),
     .Y (fe_code[0])
   );
@@ -62,7 +62,7 @@ module forwarded_clock (
     .Y (code_out[1])
   );
 
-  BUFx6f_ASAP7_75t_SL u_code_buffer_1 (
+  BUFx4_ASAP7_75t_SL u_code_buffer_1 (
     .A (code_out[1]),
     .Y (fe_code[1])
   );
@@ -84,7 +84,7 @@ module forwarded_clock (
     .Y (code_out[2])
   );
 
-  BUFx6f_ASAP7_75t_SL u_code_buffer_2 (
+  BUFx4_ASAP7_75t_SL u_code_buffer_2 (
     .A (code_out[2]),
     .Y (fe_code[2])
   );
@@ -106,7 +106,7 @@ module forwarded_clock (
     .Y (code_out[3])
   );
 
-  BUFx6f_ASAP7_75t_SL u_code_buffer_3 (
+  BUFx4_ASAP7_75t_SL u_code_buffer_3 (
     .A (code_out[3]),
     .Y (fe_code[3])
   );
@@ -128,7 +128,7 @@ module forwarded_clock (
     .Y (code_out[4])
   );
 
-  BUFx6f_ASAP7_75t_SL u_code_buffer_4 (
+  BUFx4_ASAP7_75t_SL u_code_buffer_4 (
     .A (code_out[4]),
     .Y (fe_code[4])
   );
@@ -150,7 +150,7 @@ module forwarded_clock (
     .Y (code_out[5])
   );
 
-  BUFx6f_ASAP7_75t_SL u_code_buffer_5 (
+  BUFx4_ASAP7_75t_SL u_code_buffer_5 (
     .A (code_out[5]),
     .Y (fe_code[5])
   );
@@ -172,7 +172,7 @@ module forwarded_clock (
     .Y (code_out[6])
   );
 
-  BUFx6f_ASAP7_75t_SL u_code_buffer_6 (
+  BUFx4_ASAP7_75t_SL u_code_buffer_6 (
     .A (code_out[6]),
     .Y (fe_code[6])
   );
@@ -194,7 +194,7 @@ module forwarded_clock (
     .Y (code_out[7])
   );
 
-  BUFx6f_ASAP7_75t_SL u_code_buffer_7 (
+  BUFx4_ASAP7_75t_SL u_code_buffer_7 (
     .A (code_out[7]),
     .Y (fe_code[7])
   );
@@ -224,7 +224,7 @@ module forwarded_clock (
     .Y (clock_out)
   );
 
-  BUFx6f_ASAP7_75t_SL u_clock_buffer (
+  BUFx4_ASAP7_75t_SL u_clock_buffer (
     .A (clock_out),
     .Y (pi_fclk)
   );
