@@ -241,6 +241,7 @@ lane-eco:
 	  cp -rp build/canceller_lane/$$dir/asap7/canceller_lane/$(FLOW_VARIANT) build/canceller_lane/$$dir/asap7/canceller_lane/$(ECO_VARIANT); \
 	done
 	rm -f build/canceller_lane/results/asap7/canceller_lane/$(ECO_VARIANT)/6_*
+	rm -f build/canceller_lane/objects/asap7/canceller_lane/$(ECO_VARIANT)/klayout*
 	$(LANE) FLOW_VARIANT=$(ECO_VARIANT) run ECO_BUFFER=$(ECO_BUFFER) \
 	  RUN_SCRIPT=flow/scripts/lane_eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 	$(MAKE) lane-final FLOW_VARIANT=$(ECO_VARIANT)

@@ -76,3 +76,146 @@ area without fill, taps or macros.
      -
      -
      - bench_rtl_1.rst
+   * - lane-cts-2
+     - canceller_lane
+     - clock tree, forwarded-clock cells fixed and on one leaf
+     - fe_code +4.0 / hold -0.1 (SS, placement RC)
+     - 0
+     - -0.1 (fe_code)
+     -
+     -
+     -
+     -
+     - lane_cts_2.rst
+   * - lane-route-1
+     - canceller_lane
+     - detailed route and GDS (DFFLQNx2 toggle)
+     - +4.6
+     - 0
+     - -0.3 (fe_code, SS)
+     - 0
+     - 0
+     - 21,617
+     -
+     - lane_cts_2.rst
+   * - lane-signoff-1
+     - canceller_lane
+     - full signoff run on lane-route-1
+     -
+     -
+     - -540 (shift-mode fe_code)
+     -
+     - 0
+     -
+     -
+     - lane_signoff_2.rst
+   * - lane-signoff-2
+     - canceller_lane
+     - full signoff run, DFFLQNx1 toggle
+     - +2.7
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 21,673
+     - 2,767
+     - lane_signoff_2.rst
+   * - lane-signoff-3
+     - canceller_lane
+     - full signoff run, centred M5 straps
+     - +4.3
+     -
+     - -0.53 (fe_code[7], SS)
+     - 0
+     - 0
+     -
+     -
+     - lane_signoff_4.rst
+   * - lane-eco-1
+     - canceller_lane
+     - ECO: output buffers BUFx4, 18 nets routed again
+     - +3.5
+     - 0
+     - +0.4
+     -
+     - 0
+     -
+     -
+     - lane_signoff_4.rst
+   * - lane-signoff-4
+     - canceller_lane
+     - full signoff run on lane-eco-1, recorded
+     - see record
+     -
+     - see record
+     -
+     - see record
+     -
+     -
+     - lane_signoff_4.rst
+   * - checks-1
+     - both
+     - own checks: fe skew, utilization, SLVT share (lane final, top tree)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - lane_signoff_4.rst
+   * - netsim-1
+     - both
+     - scan shift and four-state reset on the 3_place netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - lane_signoff_4.rst
+   * - cov-top-1
+     - jitter_canceller
+     - signoff coverage and mutants on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench_rtl_1.rst
+   * - top-place-2
+     - jitter_canceller
+     - placement, timing-driven only, grid to M9
+     - +28.3
+     - 0
+     - not run
+     - not run
+     - not run
+     -
+     -
+     - top_place_2.rst
+   * - top-cts-1
+     - jitter_canceller
+     - clock tree: trunk, spine, SRAM pins hung after
+     - -67.6 (fe ports, two corners mixed)
+     - -4,265
+     - -75.3 (fe ports)
+     -
+     -
+     - 20,022
+     - 2,798
+     - top_cts_1.rst
+   * - top-route-1
+     - jitter_canceller
+     - global route (five attempts)
+     -
+     -
+     -
+     - 43
+     - not run
+     - 20,022
+     - 2,798
+     - top_route_1.rst

@@ -90,3 +90,19 @@ Not run yet: coverage, the four-state Icarus check, and gate-level
 simulation on a netlist built from the fixed RTL (a gate-level run on the
 netlist synthesized before the code FIFO fix fails the strict reset
 check, as the RTL before the fix does).
+
+Coverage and the reset_history run (cov-top-1)
+----------------------------------------------
+
+``signoff run --only lock,design,bench,coverage`` at both levels
+(build/signoff/cov_top, cov_lane) already met the 90% bars before any
+change: the top at 99.5% of lines (741 of 745) and 98.5% of branches
+(258 of 262), the lane at 100% and 100%. The run +test=reset_history was
+added for the two reachable branches that were missed, a core reset
+clearing the history and an ALIGN write racing the end of a core reset,
+each checked against the interface specification. The top then reads
+99.2% of branches (260 of 262). The four lines and two branches left are
+default arms of the state cases in ring_link and tap_bank, which no input
+reaches. Mutants are unchanged: top 28 of 30 and 20 of 20 (survivors
+tap_bank.sv:413 and tap_bank.sv:126), lane 30 of 30 and 18 of 20
+(code_fifo.sv:120 and tap_adapt.sv:51). The bench took 30 to 38 s.

@@ -10,7 +10,7 @@ the top `jitter_canceller`, which holds the ripple receiver and FIFO, the
 delay line, the ripple history SRAM, eight tap-bank SRAMs with their
 controllers and the register ring node.
 
-![Top level at placement: eight lanes on the south edge, tap SRAMs above them, history SRAM in the east column](runs/jitter_canceller_3_place.png)
+![Lane at GDS (lane-signoff-4): forwarded-clock cells in the south-east corner, code FIFO on the east edge](runs/canceller_lane_6_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the design review is in
@@ -18,33 +18,43 @@ are in [doc/interface.rst](doc/interface.rst), and the design review is in
 
 ## Status
 
-The design is not signed off. Both levels are placed at full size at
-1.0 GHz; clock trees, routing, GDS and the full sign-off run are the next
-stage. The layout figures below come from commit 588983e and the bench
-figures from commit 631aea2, each from the run named beside it and
-described in [runs/](runs/README.rst). Between the two, the RTL changed
-only in the code FIFO's reset wait (one flip-flop per lane).
+The design is not signed off. The lane is routed to GDS, and its full
+`signoff run` (lane-signoff-4) is recorded in runs/signoff.csv; every
+miss stands in signoff/pending. The top
+has its clock tree and one global route with 43 overflows; it has no
+routed database, GDS or sign-off run yet. The RTL is frozen at commit
+fc11c3c: after it, every RTL change cites a report, a review row or a
+failing test. Figures come from that commit, each from the run named
+beside it (see [runs/](runs/README.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Codes per lane per cycle | 100% | 100% | bench-rtl-1 (workload) |
-| Ripple latency, pins to code | at most 24 cycles | 16.48 cycles | bench-rtl-1 (workload) |
-| Swap pause | at most 10 cycles | 6 cycles | bench-rtl-1 (workload) |
-| Lane setup slack at SS, placed | WNS at least -50 ps | +179.7 ps | lane-place-1 |
-| Top setup slack at SS, placed | WNS at least -50 ps | -12.8 ps | top-place-1 |
-| Lane cells | plan 23,000, ceiling 46,000 | 18,376 placed (TAPS 16) | lane-place-1 |
-| Top cells | plan 12,000, ceiling 24,000 | 17,525 placed | top-place-1 |
-| SLVT share | at most 25% | 0% at both levels | lane-place-1, top-place-1 |
-| Lane utilization | 58% | 50.2% at placement, before tree and repair | lane-place-1 |
-| Top utilization | 52% ceiling | 38.0% | top-place-1 |
-| fe_code against pi_fclk | ±40 ps at SS and FF | not met in a trial tree (-22.7 ps setup, -18.9 ps hold) | lane-cts-trial |
-| Clock skew, insertion, IR drop, DRC, LVS | see plan | not run yet | |
+| Codes per lane per cycle | 100% | 100% | lane-signoff-4 (bench workload) |
+| Ripple latency, pins to code | at most 24 cycles | 16.48 cycles | lane-signoff-4 (bench workload) |
+| Swap pause | at most 10 cycles | 6 cycles | lane-signoff-4 (bench workload) |
+| Coverage, lines and branches | 90% | lane 100%, top 99.5% and 99.2% | lane-signoff-4, cov-top-1 |
+| Lane setup and hold slack, SS and FF, both modes | 0 | +3.5 ps setup, +0.4 ps hold (fe_code, SS) | lane-signoff-4 |
+| CI on a fresh clone | 180 min | 17 min 9 s (commit fc11c3c) | |
+| fe_code against pi_fclk, lane | 500 ± 40 ps | -5.7 to +32.5 ps at SS, -4.7 to +16.3 ps at FF (before the ECO) | checks-1 |
+| Lane static IR drop | 0.5% per rail | 0.385% (2.69 mV) | lane-signoff-4 |
+| Lane utilization | 58% | 56.2% after the tree and repair | checks-1 |
+| SLVT share | at most 25% | lane 0.2%, top 0% | checks-1 |
+| Lane core_clk insertion, skew | 600 ps, 100 ps | 229 ps, 22 ps (SS) | lane-signoff-4 |
+| Lane power at the workload | | 7.96 mW | lane-signoff-4 |
+| Lane DRC, LVS, routing | clean | routing clean; DRC and LVS fail on the ECO GDS, which lost its vias to a stale layout-tech file; the pre-ECO GDS passed both | lane-signoff-4, lane-signoff-3 |
+| Top setup slack at SS, placed | | +28.3 ps | top-place-2 |
+| Top core_clk spread, top and lanes | 100 ps | 131 ps at SS, 73 ps at FF (tree stage) | top-cts-1 |
+| Top global route | no overflow | 43 overflows (M4 23, M6 20) | top-route-1 |
+| Top utilization | 52% | 38.6% after the tree | checks-1 |
+| Top timing, IR drop, DRC, LVS, sign-off | | not run | |
 
-Open items: the front-end window of fe_code against pi_fclk (the clock
-tree stage must hang the code and toggle flops on one leaf net, and the
-forwarded-clock structure may need to change), the ring read path at the
-top (-12.8 ps), the top's grid above M7 and its bump feed points, and
-every check after placement.
+Open items: the top's detailed route, GDS and sign-off; its core_clk
+spread (one balance step overshoots on the final placement); its global
+route overflow at one pin that sits a track off its lane pin
+(dsp5_votes[37]) and on M6 over an SRAM; the fe_code window, whose total
+margin at SS is about 4 ps (review row R16); and the flat timing, skew
+and reset checks at the top, which need the top's final netlist. The
+scan shift and four-state reset checks pass on the placed netlists only.
 
 ## Tools
 
@@ -60,12 +70,12 @@ signed off.
     make ci
 
 This runs the reference model's self-test; `signoff run --only
-lock,design,bench,mutants` on both levels; the lane's flow through
+lock,design,bench,coverage,mutants` on both levels; the lane's flow through
 placement with its constraint, macro and supply checks; the floorplan and
 scan check on the placed lane and the tests that show each check failing
 on a bad input; the top's synthesis; and `signoff run --early` on both
-levels. On a fresh clone of commit 1c1ded5 with an empty HOME it took 12 min
-22 s of wall time.
+levels. On a fresh clone of commit fc11c3c with an empty HOME it took 17 min
+9 s of wall time.
 
 ## Layout of the repository
 
@@ -86,9 +96,13 @@ levels. On a fresh clone of commit 1c1ded5 with an empty HOME it took 12 min
 
 | Target | Work |
 |---|---|
-| lane-synth, lane-floorplan, lane-place, lane-cts | lane stages (ORFS, 8 threads) |
+| lane-synth, lane-floorplan, lane-place, lane-cts, lane-route, lane-final | lane stages (ORFS, 8 threads) |
+| lane-eco | swap the forwarded-clock output buffers on the routed lane, into flow variant eco1 |
 | lane-views | lane Liberty, one corner a session, and LEF |
-| top-synth, top-floorplan, top-place, top-cts | top stages |
+| top-synth, top-floorplan, top-place, top-cts, top-route, top-final | top stages |
+| signoff | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks |
+| own-checks, own-checks-catches | flat timing, fe skew, clock skew, utilization, SLVT share, and their bad inputs |
+| check-scan-shift, check-reset-x | scan shift through every chain, four-state reset check (and -catches) |
 | floorplan-files | outlines and pin scripts from the synthesized netlists |
 | check-floorplan | floorplan and scan targets on the placed levels |
 | bench | signoff lock, design and bench at the top |
