@@ -80,6 +80,11 @@ module register_file #(
   logic [7:0]  write_control;
   logic [7:0]  write_deadzone;
   logic [7:0]  write_delay;
+  logic        select_write;
+  logic        select_align;
+  logic [7:0]  select_control;
+  logic [7:0]  select_deadzone;
+  logic [7:0]  select_delay;
   logic [15:0] tap_value;
 
   // Synchronize the ring side's crossing reset
@@ -134,12 +139,33 @@ module register_file #(
   assign offset = address[3:0];
   assign bank = address[12:10];
 
-  assign write_align = (state == DECODE) && write && (address == 16'h0001);
+  // Decode the register writes a cycle ahead
+  // The address and write flag hold from the capture in IDLE until the
+  // next IDLE, so a strobe decoded in SELECT and registered is high in
+  // exactly the DECODE cycle that the old combinational strobe was. The
+  // registered strobe spares the ring writes the address decode on their
+  // way to the configuration registers beside each lane.
+  assign select_write = (state == SELECT) && write;
+  assign select_align = select_write && (address == 16'h0001);
 
   for (genvar index = 0; index < 8; index++) begin : gen_write
-    assign write_control[index] = (state == DECODE) && write && is_lane && (lane == index[2:0]) && (offset == 4'd0);
-    assign write_deadzone[index] = (state == DECODE) && write && is_lane && (lane == index[2:0]) && (offset == 4'd1);
-    assign write_delay[index] = (state == DECODE) && write && is_lane && (lane == index[2:0]) && (offset == 4'd2);
+    assign select_control[index] = select_write && is_lane && (lane == index[2:0]) && (offset == 4'd0);
+    assign select_deadzone[index] = select_write && is_lane && (lane == index[2:0]) && (offset == 4'd1);
+    assign select_delay[index] = select_write && is_lane && (lane == index[2:0]) && (offset == 4'd2);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!cross_rst_n) begin
+      write_align <= 1'b0;
+      write_control <= 8'd0;
+      write_deadzone <= 8'd0;
+      write_delay <= 8'd0;
+    end else begin
+      write_align <= select_align;
+      write_control <= select_control;
+      write_deadzone <= select_deadzone;
+      write_delay <= select_delay;
+    end
   end
 
   // Writable registers
