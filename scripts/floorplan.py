@@ -224,7 +224,7 @@ set die_height {die_height:.3f}
 set core_top {core_top:.3f}
 
 # Supply straps (pitch, band to keep clear), as in pdn.tcl
-set strap_bands {{M5 {{10.800 1.300 1.850}} M6 {{10.800 1.250 2.000}}}}
+set strap_bands {{M5 {{6.696 5.376 6.088}} M6 {{10.800 1.250 2.000}}}}
 
 source $::env(FLOW_SCRIPTS)/pins.tcl
 set block [ord::get_db_block]

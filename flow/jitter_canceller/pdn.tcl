@@ -9,7 +9,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
+# M5 at an eighth of the lane pitch (53.568 um), so that one VDD and VSS
+# pair runs down every channel between the lanes, 3.2 um into it, east
+# of the core_clk and core_rst_n pins, and feeds the channel's rows.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 6.696 -offset 5.576
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.5 -pitch 10.8 -offset 4.0
