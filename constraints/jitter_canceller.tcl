@@ -53,8 +53,20 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-set ring [at_mean_arrival ring_clk]
+
+# Measure each clock's mean arrival once per read
+# Each measurement times every register of the clock, which with the
+# lanes read flat takes minutes, and the scan budgets ask for core_clk
+# 32 times.
+array unset ::mean_arrivals
+proc mean_arrival {clock} {
+  if {![info exists ::mean_arrivals($clock)]} {
+    set ::mean_arrivals($clock) [at_mean_arrival $clock]
+  }
+  return $::mean_arrivals($clock)
+}
+set core [mean_arrival core_clk]
+set ring [mean_arrival ring_clk]
 
 # DSP inputs from the abutting neighbour
 set dsp [get_ports {dsp*_votes[*] dsp*_code[*]}]
@@ -74,7 +86,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
 
   # Keep each forwarded clock within half a lane_clk cycle of its edge
-  set lane_clock [at_mean_arrival lane_clk$lane]
+  set lane_clock [mean_arrival lane_clk$lane]
   set_output_delay {*}$lane_clock -max 0 [get_ports pi_fclk$lane]
   set_output_delay {*}$lane_clock -min 0 [get_ports pi_fclk$lane]
 }
@@ -92,7 +104,7 @@ if {$scan_mode ne "shift"} {
 # Ripple bus, source-synchronous with rs_clk and timed from its pin
 # In shift mode the bus reaches no scan path, and it is held like the
 # other ports, from the mean clock arrival.
-set ripple [expr {$scan_mode eq "shift" ? [at_mean_arrival rs_clk] : {-clock rs_clk}}]
+set ripple [expr {$scan_mode eq "shift" ? [mean_arrival rs_clk] : {-clock rs_clk}}]
 set_input_delay {*}$ripple -max 1300 [get_ports {rs_data[*]}]
 set_input_delay {*}$ripple -min 600 [get_ports {rs_data[*]}]
 
@@ -111,7 +123,7 @@ lappend scan_clocks core_clk core_clk core_clk core_clk rs_clk ring_clk
 set chain 0
 foreach clock $scan_clocks {
   set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
-  set reference [at_mean_arrival $clock]
+  set reference [mean_arrival $clock]
   set_input_delay {*}$reference -max $budget [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$reference -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$reference -max $budget [get_ports "scan_out\[$chain\]"]
