@@ -1,6 +1,7 @@
 # Gate-level netlists and kit cell models
 
 import glob
+import gzip
 import os
 import re
 import subprocess
@@ -16,7 +17,7 @@ CONSTANT = re.compile(r"\d+'[bBhHdD]")
 KEYWORDS = {"input", "output", "inout", "wire"}
 
 # Clock gate model, which read_liberty leaves out because the cell's function is a statetable
-CLOCK_GATE_MODEL = """module ICGx1_ASAP7_75t_R(CLK, ENA, SE, GCLK);
+CLOCK_GATE_MODEL = """module {name}(CLK, ENA, SE, GCLK);
   input CLK;
   input ENA;
   input SE;
@@ -27,6 +28,7 @@ CLOCK_GATE_MODEL = """module ICGx1_ASAP7_75t_R(CLK, ENA, SE, GCLK);
   assign GCLK = CLK & enable;
 endmodule
 """
+CLOCK_GATE_TABLE = "LLL:-:L,LLH:-:H,LHL:-:H,LHH:-:H,H--:-:N"
 
 
 class NetlistError(Exception):
@@ -180,12 +182,34 @@ def liberty_files():
     return files
 
 
+def clock_gate_cells(files):
+    """Names of the Liberty cells whose statetable and pins are those of CLOCK_GATE_MODEL."""
+    found = []
+    for path in files:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for block in re.split(r"\n\s*cell\s*\(", text)[1:]:
+            if not re.search(r"clock_gating_integrated_cell\s*:\s*\"?latch_posedge_precontrol", block):
+                continue
+            name = block.split(")", 1)[0].strip().strip('"')
+            pins = dict(re.findall(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?direction\s*:\s*(\w+)", block))
+            table = re.search(r'statetable\s*\(\s*"CLK ENA SE"\s*,\s*"IQ"\s*\)\s*\{[\s\\]*table\s*:\s*"([^"]*)"', block)
+            function = re.search(r'state_function\s*:\s*"([^"]*)"', block)
+            if (table and re.sub(r"[\s\\]", "", table.group(1)) == CLOCK_GATE_TABLE
+                    and all(pins.get(pin) == "input" for pin in ("CLK", "ENA", "SE")) and pins.get("GCLK") == "output"
+                    and function and function.group(1).replace(" ", "") == "CLK&IQ"):
+                found.append(name)
+    return found
+
+
 def write_models(cells, target, externals=()):
     """Write Verilog models of the kit cells in cells (name: connected) from the SS Liberty.
 
     Returns the pin directions of every modelled cell.
     """
-    script = "".join(f"read_liberty -ignore_miss_func {path}; " for path in liberty_files())
+    files = liberty_files()
+    script = "".join(f"read_liberty -ignore_miss_func {path}; " for path in files)
     with tempfile.TemporaryDirectory() as folder:
         everything = Path(folder) / "cells.v"
         run = subprocess.run(["yosys", "-q", "-p", f"{script}write_verilog -noattr {everything}"],
@@ -196,7 +220,8 @@ def write_models(cells, target, externals=()):
         for block in re.findall(r"^module .*?^endmodule\n", everything.read_text(), flags=re.S | re.M):
             library[re.match(r"module (\S+)\(", block).group(1)] = block
 
-    library["ICGx1_ASAP7_75t_R"] = CLOCK_GATE_MODEL
+    for name in clock_gate_cells(files):
+        library[name] = CLOCK_GATE_MODEL.format(name=name)
     chosen = []
     for cell, connected in sorted(cells.items()):
         if cell in externals:

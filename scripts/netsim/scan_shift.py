@@ -49,8 +49,13 @@ def check_listed(chain, clock, flops, listed, where):
     if listed_flops != flops:
         first = next((index for index, pair in enumerate(zip(listed_flops, flops)) if pair[0] != pair[1]),
                      min(len(flops), len(listed_flops)))
-        fail(f"{where}: chain {chain} differs from the chain list at flop {first} "
-             f"(netlist {len(flops)} flops, list {len(listed_flops)})")
+        found = flops[first] if first < len(flops) else "the chain end"
+        expected = listed_flops[first] if first < len(listed_flops) else "the chain end"
+        unlisted = len(set(flops) - set(listed_flops))
+        missing = len(set(listed_flops) - set(flops))
+        fail(f"{where}: chain {chain} differs from the chain list at flop {first}, netlist {found}, list {expected} "
+             f"(netlist {len(flops)} flops, list {len(listed_flops)}, {unlisted} on the chain but not listed, "
+             f"{missing} listed but not on the chain)")
 
 
 def lane_chains(lane, directions, listed):
