@@ -24,6 +24,7 @@ TOP_REPORTS = build/jitter_canceller/reports/asap7/jitter_canceller/$(FLOW_VARIA
 ECO_BUFFER ?= BUFx4_ASAP7_75t_SL
 ECO_VARIANT = eco1
 LANE_FINAL_RESULTS = build/canceller_lane/results/asap7/canceller_lane/$(ECO_VARIANT)
+TOP_FINAL_RESULTS = build/jitter_canceller/results/asap7/jitter_canceller/$(ECO_VARIANT)
 
 # Sign-off scripts and their make targets
 include $(sort $(wildcard mk/*.mk))
@@ -215,6 +216,7 @@ top-gds:
 	$(MAKE) top-cts
 	$(MAKE) top-route
 	$(MAKE) top-final
+	$(MAKE) top-eco
 
 signoff-lane:
 	signoff run signoff/canceller_lane.toml --out build/signoff/canceller_lane
@@ -254,3 +256,26 @@ lane-eco:
 	  RUN_SCRIPT=flow/scripts/lane_eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 	$(LANE) FLOW_VARIANT=$(ECO_VARIANT) do-finish
 	$(LANE) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
+# ECO on the routed top: slew, setup and hold repaired on the extracted
+# wires and the new and resized cells legalized, in the flow variant eco1,
+# whose signal nets the flow's detailed route then routes again. The base
+# variant's routed database stays as it was.
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 8
+.PHONY: top-eco
+top-eco:
+	for dir in results logs reports objects; do \
+	  rm -rf build/jitter_canceller/$$dir/asap7/jitter_canceller/$(ECO_VARIANT); \
+	  cp -rp build/jitter_canceller/$$dir/asap7/jitter_canceller/$(FLOW_VARIANT) build/jitter_canceller/$$dir/asap7/jitter_canceller/$(ECO_VARIANT); \
+	done
+	rm -f build/jitter_canceller/results/asap7/jitter_canceller/$(ECO_VARIANT)/5_1_* \
+	  build/jitter_canceller/results/asap7/jitter_canceller/$(ECO_VARIANT)/5_2_* \
+	  build/jitter_canceller/results/asap7/jitter_canceller/$(ECO_VARIANT)/5_3_* \
+	  build/jitter_canceller/results/asap7/jitter_canceller/$(ECO_VARIANT)/6_*
+	rm -f build/jitter_canceller/objects/asap7/jitter_canceller/$(ECO_VARIANT)/klayout*
+	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) run ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_0_eco
+	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) do-finish
+	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) do-gds

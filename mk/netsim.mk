@@ -3,9 +3,9 @@
 NETSIM = build/netsim
 NETSIM_THREADS ?= 2
 LANE_NETLIST ?= $(LANE_FINAL_RESULTS)/6_final.v
-TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 LANE_CHAINS ?= $(LANE_FINAL_RESULTS)/scan_chains.txt
-TOP_CHAINS ?= $(TOP_RESULTS)/scan_chains.txt
+TOP_CHAINS ?= $(TOP_FINAL_RESULTS)/scan_chains.txt
 
 SCAN_SHIFT = python3 scripts/netsim/scan_shift.py
 RESET_X = python3 scripts/netsim/reset_x.py

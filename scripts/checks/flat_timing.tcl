@@ -11,6 +11,19 @@ run_check flat_timing {
   }
   lassign [load_timing $check $mode] level corner design
 
+  # Bound each lane's own crossings as its constraints do
+  # The lane's code FIFO, slip counters and reset synchronizers cross
+  # between core_clk and lane_clk inside the lane, which the top's
+  # constraints never see.
+  if {$level eq "top"} {
+    for {set lane 0} {$lane < $::lanes} {incr lane} {
+      foreach {from to} [list core_clk lane_clk$lane lane_clk$lane core_clk] {
+        set_max_delay 1000 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+      }
+    }
+  }
+
   # Slack of both sides
   progress $check "timing $design, mode $mode, corner $corner"
   set failed 0
