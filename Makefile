@@ -22,7 +22,7 @@ TOP_REPORTS = build/jitter_canceller/reports/asap7/jitter_canceller/$(FLOW_VARIA
 
 # The lane as delivered: its routed database after the ECO (see lane-eco)
 ECO_BUFFER ?= BUFx4_ASAP7_75t_SL
-ECO_VARIANT = eco1
+ECO_VARIANT ?= eco1
 LANE_FINAL_RESULTS = build/canceller_lane/results/asap7/canceller_lane/$(ECO_VARIANT)
 TOP_FINAL_RESULTS = build/jitter_canceller/results/asap7/jitter_canceller/$(ECO_VARIANT)
 

@@ -64,7 +64,13 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/derate.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_post.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/derate.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_pre.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_detail_place_pre.tcl
+# Repair slew and capacitance to 80% of their limits
+# The routed top read slews up to 440 ps against 320 at SS on 65 pins,
+# mostly buffers of the history broadcast that span several lanes, which
+# repair had held to the limit on the global route's estimate (top-base-2).
+export SLEW_MARGIN ?= 20
+export CAP_MARGIN ?= 20
 export SCAN_CHAINS = 40:core_clk 41:core_clk 42:core_clk 43:core_clk 44:rs_clk 45:ring_clk
 
 # Clock tree
@@ -92,6 +98,12 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
 # the lanes balanced exactly.
 export LANE_CORE_CLOCK_LATENCY ?= 210
 export HOLD_SLACK_MARGIN = 10
+
+# Repair setup to 20 ps beyond the global route's estimate
+# Extraction after detailed route read the ring's register-write decode
+# 79 ps worse than global route had (top-base-2); the routed ECO repairs
+# the rest on extracted wires.
+export SETUP_SLACK_MARGIN ?= 20
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl

@@ -49,3 +49,36 @@ proc ::synchronizer_stages {} {
   }
   return $stages
 }
+
+# Bring each synchronizer's stages together
+# The buffers between the stages come out, a first stage or inverter more
+# than max_distance (DBU, Manhattan) from its second stage moves onto it
+# for legalization to place beside it, and the nets between the stages
+# are kept from later repair. Returns the counts of buffers and moves.
+proc ::gather_synchronizers {max_distance} {
+  set removed {}
+  foreach synchronizer [::synchronizer_stages] {
+    foreach buffer [lindex $synchronizer 3] {
+      lappend removed [$buffer getName]
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  set moved 0
+  foreach synchronizer [::synchronizer_stages] {
+    lassign $synchronizer first inverter second
+    lassign [$second getLocation] x y
+    foreach inst [list $first $inverter] {
+      lassign [$inst getLocation] from_x from_y
+      if {abs($from_x - $x) + abs($from_y - $y) > $max_distance} {
+        $inst setLocation $x $y
+        incr moved
+      }
+    }
+    [[::output_of $first] getNet] setDoNotTouch 1
+    [[::output_of $inverter] getNet] setDoNotTouch 1
+  }
+  puts "Synchronizers: [llength $removed] buffers taken out between stages, $moved stages moved to their partner"
+  return [list [llength $removed] $moved]
+}

@@ -5,6 +5,9 @@ load_design 5_route.odb 5_route.sdc
 source $::env(FLOW_SCRIPTS)/stubs.tcl
 set block [ord::get_db_block]
 
+# Each flow step bars the same cells; this one must too
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Read the constraints on the built tree, as global route did
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
@@ -40,42 +43,102 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
+# Track the nets that the repair changes
+# Global route starts from the guides that the routed database keeps and
+# routes again only the nets that the ECO touches, so that every other
+# net, the clock tree's among them, keeps its route.
+set_global_routing_layer_adjustment M6 $::env(TOP_M6_ADJUSTMENT)
+set_routing_layers -clock M4-M7
+global_route -start_incremental
+
 # Repair slew, setup and hold with the routed parasitics
 remove_fillers
 
 # Bring each synchronizer's stages together
-# Placement pulled some first stages toward their source in the other
-# clock domain, up to 50 um from the second stage, and repair buffered two
-# of those wires, which takes settling time from the first stage. The
-# buffers come out, the first stage and its inverter move onto the second
-# stage, and the nets between them are kept as they are.
+# Placement does this before legalization (top_detail_place_pre.tcl), so
+# here it only catches a stage that later repair moved or buffered.
 source $::env(FLOW_SCRIPTS)/synchronizers.tcl
-set removed {}
-foreach synchronizer [::synchronizer_stages] {
-  lassign $synchronizer first inverter second buffers
-  foreach buffer $buffers {
-    lappend removed [$buffer getName]
-  }
-}
-if {[llength $removed]} {
-  remove_buffers {*}$removed
-}
-set moved 0
-foreach synchronizer [::synchronizer_stages] {
-  lassign $synchronizer first inverter second
-  lassign [$second getLocation] x y
-  foreach inst [list $first $inverter] {
-    lassign [$inst getLocation] from_x from_y
-    if {abs($from_x - $x) + abs($from_y - $y) > 5000} {
-      $inst setLocation $x $y
-      incr moved
+::gather_synchronizers 5000
+
+# Hang each register that the tree left on a distant branch on a leaf
+# The tree builder left a few registers on a net above the leaves, their
+# clock wire up to 90 um long (82 ps of clock slew at TT against 60, on a
+# synchronizer's first stage in top-base2-q). Such a register moves to the
+# nearest leaf net below the same clock gate or port. Registers on a leaf
+# net stay where they are.
+proc ::driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
   }
-  [[::output_of $first] getNet] setDoNotTouch 1
-  [[::output_of $inverter] getNet] setDoNotTouch 1
+  return ""
 }
-puts "ECO: [llength $removed] buffers taken out of synchronizers, $moved stages moved to their partner"
-repair_design
+proc ::is_leaf_buffer {inst} {
+  return [expr {[string match clkbuf_leaf_* [$inst getName]] || [string match *__f_* [$inst getName]]}]
+}
+
+# The net above the tree's buffers: a clock gate's output or a port's net
+proc ::clock_root {net} {
+  while {1} {
+    set driver [::driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set leaves {}
+foreach net [$block getNets] {
+  set driver [::driver_of $net]
+  if {$driver ne "" && [::is_leaf_buffer $driver]} {
+    lappend leaves [list $net $driver [::clock_root $net]]
+  }
+}
+set rehung 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  set driver [::driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [::is_leaf_buffer $driver]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] dx dy
+  if {abs($x - $dx) + abs($y - $dy) <= 40000} {
+    continue
+  }
+  set root [::clock_root $net]
+  set best ""
+  set best_distance 40000
+  foreach leaf $leaves {
+    lassign $leaf leaf_net leaf_driver leaf_root
+    lassign [$leaf_driver getLocation] lx ly
+    set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+    if {$leaf_root eq $root && $distance < $best_distance} {
+      set best $leaf_net
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    puts "ECO: [$inst getName] moves from [$net getName] ([$driver getName]) to [$best getName] under [$root getName]"
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr rehung
+  }
+}
+puts "ECO: $rehung registers hung on a leaf of their clock"
+
+# Repair with margins below the limits
+# Detailed route then routes the repaired nets again, and its wires differ
+# a little from those extracted here.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -101,11 +164,14 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Route globally again, for the flow's detailed route
+# Route the touched nets globally again, for the flow's detailed route
 # An incremental detailed route on this routed database left the old
 # wires beside the new ones (a million violations, then a crash), so
-# every signal wire goes and the flow routes the repaired netlist anew
-# on the same placement.
+# every signal wire goes and the flow's detailed route routes the whole
+# netlist again along the guides: the old ones for untouched nets, new
+# ones for the nets that the ECO made or changed.
+global_route -end_incremental -resistance_aware \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $cells [$inst getName]]} {
@@ -113,17 +179,28 @@ foreach inst [$block getInsts] {
   }
 }
 set wires 0
+set unguided {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr wires
   }
+  # A net between two pins or more needs guides, unless it joins a die
+  # pin to the lane pin it lies on (the stubs of top_route_post.tcl)
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  if {[llength $iterms] + [llength $bterms] >= 2 && [llength [$net getGuides]] == 0 &&
+      !([llength $bterms] == 1 && [llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] isBlock])} {
+    lappend unguided [$net getName]
+  }
 }
 puts "ECO: $added cells added, $wires signal wires taken off"
-set_global_routing_layer_adjustment M6 $::env(TOP_M6_ADJUSTMENT)
-set_routing_layers -clock M4-M7
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
-  -congestion_iterations 20 -verbose -resistance_aware
+if {[llength $unguided]} {
+  error "ECO: [llength $unguided] nets have no route guides: [lrange $unguided 0 9]"
+}
 estimate_parasitics -global_routing
 ::eco_report "after global route"
 write_guides $::env(RESULTS_DIR)/route.guide
