@@ -34,10 +34,14 @@ Architecture
        toggle is a DFFLQN without an inverter. The code is timed against
        the pi_fclk rising edge at SS and FF.
      - signoff slack on the fe ports: the lane passes at SS and FF in
-       lane-signoff-2 (+2.7 ps setup, +0.6 ps hold at SS); the top is run
-       in top-signoff-1. make check-fe-skew-lane gives -7.3 to +31.4 ps at
-       SS and -5.4 to +15.9 ps at FF (checks-1); make check-fe-skew runs
-       all eight lanes at the top. Every bench run checks that each code
+       lane-signoff-2 (+2.7 ps setup, +0.6 ps hold at SS) and in
+       lane-signoff-7 (+1.8 ps setup, +0.02 ps hold at SS). At the top the
+       output hold misses by 9.9 ps through the lane's Liberty and by
+       4.0 ps in flat timing (top-signoff-2, flat-2), an open item.
+       make check-fe-skew-lane gives -8.1 to +31.9 ps at SS and -6.0 to
+       +17.0 ps at FF (checks-3); make check-fe-skew gives -3.9 to
+       +36.0 ps at SS for all eight lanes at the top (checks-4), both
+       without clock uncertainty. Every bench run checks that each code
        changes at a lane_clk rising edge and pi_fclk rises at the falling
        edge. Row R16 covers the margin that the structure leaves.
    * - R2
@@ -137,8 +141,10 @@ Architecture
        points over its pad footprint on the M9 straps.
      - signoff ir at both levels. The lane read 0.647% in lane-signoff-2,
        over its 0.5%, in the east 5 um that the stock grid left without
-       an M5 strap; its own grid centres the straps (lane-signoff-3). The
-       top's drop is judged in top-signoff-1.
+       an M5 strap; its own grid centres the straps (lane-signoff-3) and
+       read 0.42% in lane-signoff-7. The top read 2.86% with VSS open in
+       two channel pin rows (top-signoff-1); with an M5 supply pair in
+       every channel it reads 1.95% VDD and 1.72% VSS (top-signoff-2).
    * - R10
      - low
      - The lane's north edge carries about 470 pins on about 43 um, which
@@ -241,4 +247,9 @@ Plan
        pins, and after the tree one leaf buffer of their own drives the
        ten flops (runs/lane_cts_2.rst, runs/lane_signoff_4.rst).
      - signoff slack at SS and FF on each level (lane-signoff-2: +2.7 ps
-       setup and +0.6 ps hold at SS), and make check-fe-skew at the top.
+       setup and +0.6 ps hold at SS; lane-signoff-7: +1.8 ps and
+       +0.02 ps), and make check-fe-skew at the top. Still open at the
+       top: output hold -4.0 ps at SS in flat timing (flat-2) and -9.9 ps
+       through the lane's Liberty (top-signoff-2), listed in
+       signoff/pending. The lane alone passes with almost no margin, and
+       flat timing at the top reads the same lane 4 ps worse.

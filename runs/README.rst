@@ -296,3 +296,91 @@ area without fill, taps or macros.
      - 20,022
      - 2,798
      - top_route_1.rst
+   * - lane-signoff-7
+     - canceller_lane
+     - rebuilt from a clean checkout (lane-gds-2), full signoff run, recorded: SIGNOFF PASS
+     - +1.8 (fe_code[1], SS)
+     -
+     - +0.02 (fe_code[7], SS)
+     - 0
+     - 0
+     - 17,338
+     - 2,772
+     - lane_signoff_7.rst
+   * - checks-3
+     - canceller_lane
+     - fe skew, lane alone
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - lane_signoff_7.rst
+   * - top-route-4
+     - jitter_canceller
+     - rebuilt (variant base): detailed route and GDS; full signoff run top-base-2
+     - -79.0
+     -
+     - -4.3 (FF); fe output hold -9.9
+     - 0
+     - 0
+     -
+     -
+     - top_route_4.rst
+   * - top-eco-1
+     - jitter_canceller
+     - routed ECO, fresh global route (variant eco1); signoff top-eco1-1
+     - -69.0
+     -
+     - -8.1 (FF, dsp inputs)
+     -
+     - 0
+     -
+     -
+     - top_route_4.rst
+   * - top-route-5
+     - jitter_canceller
+     - slew and cap margins 20%, setup margin 20 ps, synchronizers gathered (variant base2); slack, electrical, clocks top-base2-q
+     - -69.5
+     -
+     - -12.6 (FF)
+     - 0
+     - 0
+     -
+     -
+     - top_route_4.rst
+   * - top-eco-2
+     - jitter_canceller
+     - routed ECO with incremental guides (variant eco2); top-eco2-q
+     - -8.8
+     -
+     - -6.2 (FF)
+     -
+     - 0
+     -
+     -
+     - top_route_4.rst
+   * - top-eco-3
+     - jitter_canceller
+     - top-eco-2 and a register moved to a clock leaf (variant eco3, built as eco1); full signoff run top-signoff-2, recorded
+     - -7.2
+     -
+     - -4.1 (FF); fe output hold -9.9
+     -
+     - 0
+     - 21,008
+     - 2,915
+     - top_signoff_2.rst
+   * - checks-4, flat-2, netsim-2
+     - both
+     - own checks on the top-eco-3 final netlists
+     - -170.9 (flat, SS)
+     - -7,865.5 (flat)
+     - -8.5 (flat, FF)
+     -
+     -
+     -
+     -
+     - top_signoff_2.rst

@@ -2,34 +2,34 @@ name,figure,value
 canceller_lane,bench_code_throughput_pct,100
 canceller_lane,bench_ripple_latency_cycles,16.48
 canceller_lane,bench_swap_pause_cycles,6
-canceller_lane,cell_area_um2,2766.98
+canceller_lane,cell_area_um2,2772.55
 canceller_lane,core_area_um2,4964.2
 canceller_lane,die_area_um2,5106.03
 canceller_lane,excepted_endpoints,176
 canceller_lane,exceptions,10
-canceller_lane,hold_slack_ns,0.000361
+canceller_lane,hold_slack_ns,1.9e-05
 canceller_lane,max_delays_ns,1.9
 canceller_lane,multicycles,-1
 canceller_lane,period_ns,1
-canceller_lane,power_mw,7.96074
-canceller_lane,setup_slack_ns,0.003453
+canceller_lane,power_mw,8.00441
+canceller_lane,setup_slack_ns,0.001813
 canceller_lane,synth_cells,18937
 canceller_lane,timed_endpoints,7596
-canceller_lane,wire_length_um,98174.8
+canceller_lane,wire_length_um,100114
 jitter_canceller,bench_code_throughput_pct,100
 jitter_canceller,bench_ripple_latency_cycles,16.48
 jitter_canceller,bench_swap_pause_cycles,6
-jitter_canceller,cell_area_um2,2835.91
+jitter_canceller,cell_area_um2,2915.36
 jitter_canceller,core_area_um2,66397.3
 jitter_canceller,die_area_um2,66638.8
 jitter_canceller,excepted_endpoints,408
 jitter_canceller,exceptions,10
-jitter_canceller,hold_slack_ns,-0.00935
+jitter_canceller,hold_slack_ns,-0.00993
 jitter_canceller,max_delays_ns,1
 jitter_canceller,multicycles,-1
 jitter_canceller,period_ns,1
-jitter_canceller,power_mw,111.929
-jitter_canceller,setup_slack_ns,-0.070504
-jitter_canceller,synth_cells,17567
-jitter_canceller,timed_endpoints,23456
-jitter_canceller,wire_length_um,361876
+jitter_canceller,power_mw,112.374
+jitter_canceller,setup_slack_ns,-0.007214
+jitter_canceller,synth_cells,17469
+jitter_canceller,timed_endpoints,23556
+jitter_canceller,wire_length_um,358092

@@ -3,11 +3,12 @@ include = "signoff/jitter_canceller.limits.toml"
 design = "designs/jitter_canceller.json"
 patience = 4
 
-# Where the lane's layout and timing views come from
+# Where the lane's layout and timing views come from, and the top as
+# delivered: its routed database after the ECO (flow variant eco1)
 [vars]
 lane_results = "build/canceller_lane/results/asap7/canceller_lane/eco1"
 lane_views = "build/canceller_lane/views"
-top_results = "build/jitter_canceller/results/asap7/jitter_canceller/base"
+top_results = "build/jitter_canceller/results/asap7/jitter_canceller/eco1"
 
 [files]
 synth = "$top_results/1_2_yosys.v"

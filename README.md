@@ -10,7 +10,7 @@ the top `jitter_canceller`, which holds the ripple receiver and FIFO, the
 delay line, the ripple history SRAM, eight tap-bank SRAMs with their
 controllers and the register ring node.
 
-![Lane at GDS (lane-signoff-4): forwarded-clock cells in the south-east corner, code FIFO on the east edge](runs/canceller_lane_6_final.png)
+![Top at GDS (top-eco-3): eight lanes on the south edge, tap SRAMs above them, the 256x128 history SRAM in the east column, the top's logic in the strip and column](runs/jitter_canceller_6_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the design review is in
@@ -18,43 +18,66 @@ are in [doc/interface.rst](doc/interface.rst), and the design review is in
 
 ## Status
 
-The lane is signed off: its full `signoff run` on the routed database
-after the output-buffer ECO (lane-signoff-6) ends in `SIGNOFF PASS`, and
-its figures are recorded in runs/signoff.csv. The top is routed to GDS
-(top-route-3, 0 detailed-route violations); its sign-off run and own
-checks are in runs/top_signoff_1.rst, and every miss stands in
-signoff/pending. The RTL is frozen at commit fc11c3c: after it, every RTL
+The lane is signed off: rebuilt from a clean checkout, its full
+`signoff run` on the routed database after the output-buffer ECO
+(lane-signoff-7) ends in `SIGNOFF PASS`. The top is routed to GDS with
+0 detailed-route violations after its routed ECO (top-eco-3); its full
+sign-off run (top-signoff-2, recorded in runs/signoff.csv) passes every
+check but slack, electrical and parasitics, whose misses stand in
+signoff/pending: two of them are 'tool:' rows, and three are open misses
+of 4 to 10 ps, with flat timing across the hierarchy still failing on
+the history broadcast into the lanes (-170.9 ps at SS). The top is not
+signed off. The RTL is frozen at commit fc11c3c: after it, every RTL
 change cites a report, a review row or a failing test. Each figure comes
 from the run named beside it (see [runs/](runs/README.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Codes per lane per cycle | 100% | 100% | lane-signoff-6 (bench workload) |
-| Ripple latency, pins to code | at most 24 cycles | 16.48 cycles | lane-signoff-6 (bench workload) |
-| Swap pause | at most 10 cycles | 6 cycles | lane-signoff-6 (bench workload) |
-| Coverage, lines and branches | 90% | lane 100% and 100%, top 99.5% and 99.2% | lane-signoff-6, cov-top-1 |
-| Mutants caught, lane | 85% all, 70% control | 29 of 30, 18 of 20 (survivors explained in runs/lane_signoff_6.rst) | lane-signoff-6 |
-| Lane setup and hold slack, SS and FF, both modes | 0 | +3.5 ps setup, +0.4 ps hold (fe_code, SS); +12.8 ps setup, +20.3 ps hold elsewhere | lane-signoff-6 |
-| fe_code against pi_fclk | 500 ± 40 ps | lane alone -6.5 to +31.6 ps at SS, -5.3 to +16.7 ps at FF; every lane at the top -2.7 to +35.0 ps at SS, -5.3 to +16.4 ps at FF (common-path credit) | checks-2 |
-| Lane static IR drop | 0.5% per rail | 0.33% VDD, 0.38% VSS (2.69 mV) | lane-signoff-6 |
-| Lane core_clk latency, port skew | 600 ps, 50 ps | 229 ps mean, 11.7 ps (SS) | lane-signoff-6 |
-| Lane power at the workload | | 7.96 mW (TT) | lane-signoff-6 |
-| Lane DRC, LVS, routing | clean | clean (DRC on 36 of 55 windows) | lane-signoff-6 |
-| Lane utilization | 58% | 56.2% after the tree and repair | checks-1 |
-| SLVT share | at most 25% | lane 0.2%, top 0% | checks-1 |
-| Top core_clk skew and insertion, top and lanes, routed | 100 ps, 600 ps | 91.5 ps and 568.4 ps at SS, 52.9 ps and 354.2 ps at FF; lane_clk 7.6 ps | checks-2 |
-| Top global route | no overflow | 0, setup +0.2 ps and hold met after repair | top-route-2 |
-| Top detailed route | clean | 0 violations | top-route-3 |
-| Top setup and hold slack after routing | 0 | -70.5 ps setup (ring register writes), -4.5 ps hold, -9.4 ps fe0_code output hold (SS) | top-signoff-1 |
-| Top static IR drop | 2.5% | VDD 2.86%; VSS open in two channel pin rows | top-signoff-1 |
-| Top DRC, LVS | clean | DRC clean on 135 of 675 windows; LVS open on VSS in the same rows | top-signoff-1 |
-| Top power at the workload | | 111.9 mW (TT) | top-signoff-1 |
+| Codes per lane per cycle | 100% | 100% | lane-signoff-7, top-signoff-2 (bench workload) |
+| Ripple latency, pins to code | at most 24 cycles | 16.48 cycles | lane-signoff-7, top-signoff-2 (bench workload) |
+| Swap pause | at most 10 cycles | 6 cycles | lane-signoff-7, top-signoff-2 (bench workload) |
+| Coverage, lines and branches | 90% | lane 100% and 100%, top 99.5% and 99.2% | lane-signoff-7, top-signoff-2 |
+| Mutants caught | 85% all, 70% control | lane 30 of 30 and 18 of 20, top 28 of 30 and 20 of 20 (survivors explained in runs/lane_signoff_6.rst and runs/bench_rtl_1.rst) | lane-signoff-7, top-signoff-2 |
+| Lane setup and hold slack, SS and FF, both modes | 0 | +1.8 ps setup, +0.02 ps hold (fe_code, SS); +8.2 ps setup, +9.7 ps hold elsewhere | lane-signoff-7 |
+| fe_code against pi_fclk | 500 ± 40 ps | lane alone -8.1 to +31.9 ps at SS, -6.0 to +17.0 ps at FF (checks-3); every lane at the top -3.9 to +36.0 ps at SS, -6.0 to +16.9 ps at FF (checks-4), common-path credit, no clock uncertainty | checks-3, checks-4 |
+| Lane static IR drop | 0.5% per rail | 0.42% VDD, 0.36% VSS (2.97 mV) | lane-signoff-7 |
+| Lane core_clk latency, port skew | 600 ps, 50 ps | 230 ps mean, 9.5 ps (SS) | lane-signoff-7 |
+| Lane power at the workload | | 8.00 mW (TT) | lane-signoff-7 |
+| Lane DRC, LVS, routing | clean | clean | lane-signoff-7 |
+| Utilization | lane 58%, top 52% | lane 56.3%, top 39.1% after the tree and repair | checks-4 |
+| SLVT share | at most 25% | lane 0.2%, top 0% | checks-4 |
+| Top core_clk skew and insertion, top and lanes, routed | 100 ps, 600 ps | 69.6 ps and 554.8 ps at SS, 49.8 ps and 348.6 ps at FF; lane_clk 7.7 ps | checks-4 |
+| Top clock slew at TT | 60 ps | 49.9 ps | top-signoff-2 |
+| Top global route | no overflow | 0, setup +20.2 ps, hold -1.8 ps after repair | top-route-5 |
+| Top detailed route after the ECO | clean | 0 violations | top-eco-3 |
+| Top setup and hold slack, Liberty lanes | 0 | -7.2 ps setup (history broadcast, 1 endpoint), -9.9 ps fe_code output hold (SS), -4.1 ps hold (FF, 13 scan-in paths) | top-signoff-2 |
+| Top flat timing, lanes' netlists and SPEF | 0 | setup -170.9 ps (func SS, history broadcast); hold -4.0 ps (fe_code, SS), -8.5 ps (FF) | flat-2 |
+| Top static IR drop | 2.5% | VDD 1.95%, VSS 1.72% | top-signoff-2 |
+| Top DRC, LVS | clean | clean (DRC on 135 of 675 windows) | top-signoff-2 |
+| Top power at the workload | | 112.4 mW (TT), 104.4 mW of it the SRAMs' Liberty figures | top-signoff-2 |
+| Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46; control outputs known: lane 8 of 8, top 18 of 18 | netsim-2 |
 | CI on a fresh clone | 180 min | 12 min 34 s (commit 4323401) | |
 
-Open items are listed in signoff/pending with their figures. The
-fe_code window has a total margin of about 4 ps at SS (review row R16),
-and flat timing across the hierarchy can read hold inside a lane a few
-picoseconds worse than the lane alone.
+Open items are listed in signoff/pending with their figures:
+
+- Two rows are the sign-off tool's ('tool:'): the 1,048 nets between a
+  die pin and the lane pin it abuts carry no wire, so the parasitics
+  check reads them as unrouted, and the port-buffer check does not see
+  the lane's own buffers at those pins through its Liberty. The lane's
+  electrical check (lane-signoff-7) and the flow's own unrouted-net check
+  stand in.
+- The history broadcast from the top's history register to all eight
+  lanes reaches the lane pins with up to 551 ps of slew. Through the
+  lanes' Liberty this is a 7.2 ps setup miss; flat timing, with the
+  lanes' netlists and SPEF, reads -170.9 ps, since the lanes' input
+  buffers and hold buffers slow down on that slew. The broadcast needs
+  its own repeaters per lane, or a transition limit at the lane pins.
+- The fe_code window: the lane alone keeps 0.02 ps of output hold at SS;
+  at the top the same window misses by 4.0 ps in flat timing and by
+  9.9 ps through the lane's Liberty, which cannot credit the clock path
+  that code and pi_fclk share inside the lane (review row R16).
+- Hold at FF: 13 scan-in paths by up to 4.1 ps after the routed ECO, and
+  in flat timing the dsp inputs into the lanes by up to 8.5 ps.
 
 ## Tools
 
@@ -99,6 +122,7 @@ levels. On a fresh clone of commit 4323401 with an empty HOME it took 12 min
 | lane-synth, lane-floorplan, lane-place, lane-cts, lane-route, lane-final | lane stages (ORFS, 8 threads) |
 | lane-eco | swap the forwarded-clock output buffers on the routed lane, into flow variant eco1 |
 | lane-views | lane Liberty, one corner a session, and LEF |
+| top-eco | repair slew, setup and hold on the routed top's extracted wires, move stray clock sinks to a leaf, and route again along the kept guides, into flow variant eco1 |
 | top-synth, top-floorplan, top-place, top-cts, top-route, top-final | top stages |
 | signoff | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks |
 | own-checks, own-checks-catches | flat timing, fe skew, clock skew, utilization, SLVT share, and their bad inputs |
