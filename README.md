@@ -56,7 +56,7 @@ from the run named beside it (see [runs/](runs/README.rst)).
 | Top DRC, LVS | clean | clean (DRC on 135 of 675 windows) | top-signoff-2 |
 | Top power at the workload | | 112.4 mW (TT), 104.4 mW of it the SRAMs' Liberty figures | top-signoff-2 |
 | Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46; control outputs known: lane 8 of 8, top 18 of 18 | netsim-2 |
-| CI on a fresh clone | 180 min | 12 min 34 s (commit 4323401) | |
+| CI on a fresh clone | 180 min | 8 min 46 s (commit 24cf0fc) | |
 
 Open items are listed in signoff/pending with their figures:
 
@@ -97,8 +97,8 @@ lock,design,bench,coverage,mutants` on both levels; the lane's flow through
 placement with its constraint, macro and supply checks; the floorplan and
 scan check on the placed lane and the tests that show each check failing
 on a bad input; the top's synthesis; and `signoff run --early` on both
-levels. On a fresh clone of commit 4323401 with an empty HOME it took 12 min
-34 s of wall time.
+levels. On a fresh clone of commit 24cf0fc with an empty HOME it took 8 min
+46 s of wall time.
 
 ## Layout of the repository
 
