@@ -19,3 +19,19 @@ set_global_routing_layer_adjustment M6 $::env(TOP_M6_ADJUSTMENT)
 # M3, the long spine and trunk nets ran slower, and global route read
 # hold misses of up to 116 ps at the lane pins.
 set_routing_layers -clock M4-M7
+
+# Repair slew on the placement estimate before global route
+# The lane pins carry a slew limit from the lane's views. Without this
+# step, global route's own repair found several hundred broadcast nets over
+# it, and FastRoute stopped while rerouting them (GRT-0183, heap underflow
+# in its 3D maze routing). A wider margin here leaves that repair little to
+# reroute.
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design -slew_margin 40 -cap_margin $::env(CAP_MARGIN)
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
