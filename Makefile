@@ -240,10 +240,14 @@ signoff:
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
-# ECO on the routed lane: the forwarded-clock output buffers are swapped in
-# place to ECO_BUFFER and their nets routed again, in the flow variant eco1.
+# ECO on the routed lane, in the flow variant eco1: the forwarded-clock
+# output buffers are swapped in place to ECO_BUFFER, the clock XOR is fed
+# and placed as lane_eco.tcl says, setup and hold are repaired on the
+# extracted wires, and the touched nets are routed again.
 # The finishing steps run without ORFS's dependencies, which would route
 # the copied variant again from its copied timestamps.
+LANE_ECO_SETUP_MARGIN ?= 10
+LANE_ECO_HOLD_MARGIN ?= 8
 .PHONY: lane-eco
 lane-eco:
 	for dir in results logs reports objects; do \
@@ -253,6 +257,8 @@ lane-eco:
 	rm -f build/canceller_lane/results/asap7/canceller_lane/$(ECO_VARIANT)/6_*
 	rm -f build/canceller_lane/objects/asap7/canceller_lane/$(ECO_VARIANT)/klayout*
 	$(LANE) FLOW_VARIANT=$(ECO_VARIANT) run ECO_BUFFER=$(ECO_BUFFER) \
+	  ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
+	  ECO_SPEF=$(abspath $(LANE_RESULTS)/6_final.spef) \
 	  RUN_SCRIPT=flow/scripts/lane_eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 	$(LANE) FLOW_VARIANT=$(ECO_VARIANT) do-finish
 	$(LANE) FLOW_VARIANT=$(ECO_VARIANT) do-gds

@@ -129,3 +129,10 @@ checks-netlists:
 	  CHECK_SPEF=$(CHECKS)/stage/canceller_lane_$(CHECKS_LANE_STAGE).spef $(ODB_CHECK) scripts/checks/write_netlist.tcl
 	CHECK_ODB=$(TOP_RESULTS)/$(CHECKS_TOP_STAGE).odb CHECK_NETLIST=$(CHECKS)/stage/jitter_canceller_$(CHECKS_TOP_STAGE).v \
 	  CHECK_SPEF=$(CHECKS)/stage/jitter_canceller_$(CHECKS_TOP_STAGE).spef $(ODB_CHECK) scripts/checks/write_netlist.tcl
+
+# Slack of each fe_code bit and edge on the lane, for triage of the window
+.PHONY: fe-bits
+fe-bits:
+	for corner in ss ff; do \
+	  $(CHECK_INPUTS) CHECK_LEVEL=lane CHECK_CORNER=$$corner $(STA_CHECK) scripts/triage/fe_bits.tcl || exit 1; \
+	done
