@@ -245,11 +245,17 @@ Plan
        DFFLQNx1 falling toggle, BUFx4 output buffers in place of the first
        BUFx6f), a flow script fixes them in the bottom rows beside their
        pins, and after the tree one leaf buffer of their own drives the
-       ten flops (runs/lane_cts_2.rst, runs/lane_signoff_4.rst).
+       ten flops (runs/lane_cts_2.rst, runs/lane_signoff_4.rst). The
+       lane's routed ECO feeds the clock XOR from the falling toggle on
+       input A, as the code bits use A, and puts it below that toggle
+       (runs/lane_signoff_8.rst).
      - signoff slack at SS and FF on each level (lane-signoff-2: +2.7 ps
        setup and +0.6 ps hold at SS; lane-signoff-7: +1.8 ps and
-       +0.02 ps), and make check-fe-skew at the top. Still open at the
-       top: output hold -4.0 ps at SS in flat timing (flat-2) and -9.9 ps
-       through the lane's Liberty (top-signoff-2), listed in
-       signoff/pending. The lane alone passes with almost no margin, and
-       flat timing at the top reads the same lane 4 ps worse.
+       +0.02 ps; lane-signoff-8, before the ECO: +2.3 ps and -0.002 ps;
+       lane-signoff-9: +3.46 ps and +0.89 ps), make fe-bits on the lane,
+       and make check-fe-skew at the top. Cell sizes only move the window
+       between setup and hold (runs/lane_signoff_8.rst). At the top the
+       lane's Liberty cannot credit the clock path that code and pi_fclk
+       share inside the lane, and flat timing reads the lane a few
+       picoseconds worse than the lane alone, so the top's window is
+       still listed in signoff/pending.

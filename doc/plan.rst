@@ -693,6 +693,15 @@ row beside the pins, the nine XOR2 cells above them, the ten flops in
 the next two rows and the tie cells above those. After the tree is
 built, one leaf buffer of their own drives the ten flops.
 
+The lane's routed ECO then makes two changes to the clock XOR. It takes
+the falling toggle on input A, the input that every code bit uses, whose
+two arcs to a rising output differ by 6.8 ps at SS against 8.4 ps from
+input B. It also trades places with the code XOR below the falling
+toggle, so that the toggle's output no longer runs 2.2 um to it. The
+window at SS then reads +3.46 ps setup and +0.89 ps hold, against +2.30
+ps and -0.00 ps before (runs/lane_signoff_8.rst). Cell sizes do not widen
+it, they only move it between setup and hold.
+
 In the SDC, pi_fclkN is a generated clock on its port with edges 2, 3 and
 4 of lane_clkN. The code is timed against the pi_fclk rising edge, 500 ps
 after its launch, because the front end samples it there. That check

@@ -384,3 +384,58 @@ area without fill, taps or macros.
      -
      -
      - top_signoff_2.rst
+   * - lane-gds-3, lane-signoff-8
+     - canceller_lane
+     - rebuilt on a new machine with the DSP-input hold margin and the views' slew limit; full signoff run, SIGNOFF FAIL
+     - -4.9
+     -
+     - -0.002 (fe_code, SS)
+     - 0
+     - 0
+     - 18,937 (synthesis)
+     - 2,789
+     - lane_signoff_8.rst
+   * - lane-eco-2
+     - canceller_lane
+     - routed ECO trial: clock XOR fed on A and moved below the falling toggle (variant eco2)
+     - +3.46 (fe_code)
+     -
+     - +0.89 (fe_code, SS)
+     -
+     - 0
+     -
+     -
+     - lane_signoff_8.rst
+   * - lane-eco-3, lane-signoff-9, checks-5
+     - canceller_lane
+     - routed ECO with setup repair on the final SPEF (variant eco3, built as eco1); full signoff run, SIGNOFF PASS, recorded; fe skew -6.5 to +31.1 ps (SS), -4.6 to +16.5 ps (FF)
+     - +3.46 (fe_code)
+     - 0
+     - +0.89 (fe_code, SS)
+     -
+     - 0
+     - 18,937 (synthesis)
+     - 2,789
+     - lane_signoff_8.rst
+   * - top-route-6, top-base-q3, flat-3
+     - jitter_canceller
+     - routed with the lanes' slew limit and slew repair before global route (variant base); slack and electrical only, not recorded
+     - -115.1
+     - -11,612.9 (flat)
+     - -6.6 (FF); fe output hold -8.9
+     - 0
+     - 0
+     -
+     -
+     - top_signoff_3.rst
+   * - top-eco-4
+     - jitter_canceller
+     - routed ECO; repair ended at -30.9 ps on its own view; detailed route stopped unfinished (7,192 violations after three passes)
+     -
+     -
+     -
+     -
+     - not finished
+     -
+     -
+     - top_signoff_3.rst

@@ -18,32 +18,33 @@ are in [doc/interface.rst](doc/interface.rst), and the design review is in
 
 ## Status
 
-The lane is signed off: rebuilt from a clean checkout, its full
-`signoff run` on the routed database after the output-buffer ECO
-(lane-signoff-7) ends in `SIGNOFF PASS`. The top is routed to GDS with
-0 detailed-route violations after its routed ECO (top-eco-3); its full
-sign-off run (top-signoff-2, recorded in runs/signoff.csv) passes every
-check but slack, electrical and parasitics, whose misses stand in
-signoff/pending: two of them are 'tool:' rows, and three are open misses
-of 4 to 10 ps, with flat timing across the hierarchy still failing on
-the history broadcast into the lanes (-170.9 ps at SS). The top is not
-signed off. The RTL is frozen at commit fc11c3c: after it, every RTL
-change cites a report, a review row or a failing test. Each figure comes
-from the run named beside it (see [runs/](runs/README.rst)).
+The lane is signed off: rebuilt from a clean checkout, with its routed
+ECO for the fe_code window and for setup, its full `signoff run`
+(lane-signoff-9) ends in `SIGNOFF PASS`. The top is not signed off. Its
+last complete build is top-eco-3 (top-signoff-2, recorded in
+runs/signoff.csv), which passes every check but slack, electrical and
+parasitics, whose misses stand in signoff/pending; two of them are
+'tool:' rows. The lanes' views now limit the slew at every data input,
+and the top rebuilt against them (top-route-6) reads the same worst setup
+slack through the lanes' Liberty as in flat timing; its routed ECO
+(top-eco-4) did not finish within the session (runs/top_signoff_3.rst).
+The RTL is frozen at commit fc11c3c: after it, every RTL change cites a
+report, a review row or a failing test. Each figure comes from the run
+named beside it (see [runs/](runs/README.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Codes per lane per cycle | 100% | 100% | lane-signoff-7, top-signoff-2 (bench workload) |
-| Ripple latency, pins to code | at most 24 cycles | 16.48 cycles | lane-signoff-7, top-signoff-2 (bench workload) |
-| Swap pause | at most 10 cycles | 6 cycles | lane-signoff-7, top-signoff-2 (bench workload) |
-| Coverage, lines and branches | 90% | lane 100% and 100%, top 99.5% and 99.2% | lane-signoff-7, top-signoff-2 |
-| Mutants caught | 85% all, 70% control | lane 30 of 30 and 18 of 20, top 28 of 30 and 20 of 20 (survivors explained in runs/lane_signoff_6.rst and runs/bench_rtl_1.rst) | lane-signoff-7, top-signoff-2 |
-| Lane setup and hold slack, SS and FF, both modes | 0 | +1.8 ps setup, +0.02 ps hold (fe_code, SS); +8.2 ps setup, +9.7 ps hold elsewhere | lane-signoff-7 |
-| fe_code against pi_fclk | 500 ± 40 ps | lane alone -8.1 to +31.9 ps at SS, -6.0 to +17.0 ps at FF (checks-3); every lane at the top -3.9 to +36.0 ps at SS, -6.0 to +16.9 ps at FF (checks-4), common-path credit, no clock uncertainty | checks-3, checks-4 |
-| Lane static IR drop | 0.5% per rail | 0.42% VDD, 0.36% VSS (2.97 mV) | lane-signoff-7 |
-| Lane core_clk latency, port skew | 600 ps, 50 ps | 230 ps mean, 9.5 ps (SS) | lane-signoff-7 |
-| Lane power at the workload | | 8.00 mW (TT) | lane-signoff-7 |
-| Lane DRC, LVS, routing | clean | clean | lane-signoff-7 |
+| Codes per lane per cycle | 100% | 100% | lane-signoff-9, top-signoff-2 (bench workload) |
+| Ripple latency, pins to code | at most 24 cycles | 16.48 cycles | lane-signoff-9, top-signoff-2 (bench workload) |
+| Swap pause | at most 10 cycles | 6 cycles | lane-signoff-9, top-signoff-2 (bench workload) |
+| Coverage, lines and branches | 90% | lane 100% and 100%, top 99.5% and 99.2% | lane-signoff-9, top-signoff-2 |
+| Mutants caught | 85% all, 70% control | lane 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20 (survivors explained in runs/lane_signoff_6.rst, runs/lane_signoff_8.rst and runs/bench_rtl_1.rst) | lane-signoff-9, top-signoff-2 |
+| Lane setup and hold slack, SS and FF, both modes | 0 | +3.46 ps setup, +0.89 ps hold (fe_code window, SS); hold +10.6 ps at FF | lane-signoff-9 |
+| fe_code against pi_fclk | 500 ± 40 ps | lane alone -6.5 to +31.1 ps at SS, -4.6 to +16.5 ps at FF (checks-5); every lane at the top -3.9 to +36.0 ps at SS, -6.0 to +16.9 ps at FF (checks-4, earlier lane), common-path credit, no clock uncertainty | checks-5, checks-4 |
+| Lane static IR drop | 0.5% per rail | 0.42% (2.97 mV) | lane-signoff-9 |
+| Lane core_clk latency, port skew | 600 ps, 50 ps | 230 ps mean, 10.1 ps (SS) | lane-signoff-9 |
+| Lane power at the workload | | 8.09 mW (TT) | lane-signoff-9 |
+| Lane DRC, LVS, routing | clean | clean | lane-signoff-9 |
 | Utilization | lane 58%, top 52% | lane 56.3%, top 39.1% after the tree and repair | checks-4 |
 | SLVT share | at most 25% | lane 0.2%, top 0% | checks-4 |
 | Top core_clk skew and insertion, top and lanes, routed | 100 ps, 600 ps | 69.6 ps and 554.8 ps at SS, 49.8 ps and 348.6 ps at FF; lane_clk 7.7 ps | checks-4 |
@@ -51,12 +52,12 @@ from the run named beside it (see [runs/](runs/README.rst)).
 | Top global route | no overflow | 0, setup +20.2 ps, hold -1.8 ps after repair | top-route-5 |
 | Top detailed route after the ECO | clean | 0 violations | top-eco-3 |
 | Top setup and hold slack, Liberty lanes | 0 | -7.2 ps setup (history broadcast, 1 endpoint), -9.9 ps fe_code output hold (SS), -4.1 ps hold (FF, 13 scan-in paths) | top-signoff-2 |
-| Top flat timing, lanes' netlists and SPEF | 0 | setup -170.9 ps (func SS, history broadcast); hold -4.0 ps (fe_code, SS), -8.5 ps (FF) | flat-2 |
+| Top flat timing, lanes' netlists and SPEF | 0 | setup -170.9 ps (func SS, history broadcast); hold -4.0 ps (fe_code, SS), -8.5 ps (FF) on top-eco-3 (flat-2); setup -115.1 ps, hold -6.6 ps (FF) on the routed base before its ECO, equal to the Liberty reading (flat-3) | flat-2, flat-3 |
 | Top static IR drop | 2.5% | VDD 1.95%, VSS 1.72% | top-signoff-2 |
 | Top DRC, LVS | clean | clean (DRC on 135 of 675 windows) | top-signoff-2 |
 | Top power at the workload | | 112.4 mW (TT), 104.4 mW of it the SRAMs' Liberty figures | top-signoff-2 |
 | Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46; control outputs known: lane 8 of 8, top 18 of 18 | netsim-2 |
-| CI on a fresh clone | 180 min | 8 min 46 s (commit 24cf0fc) | |
+| CI on a fresh clone | 180 min | 16 min 39 s (commit a916a88, beside a route and a sign-off run) | |
 
 Open items are listed in signoff/pending with their figures:
 
@@ -66,18 +67,22 @@ Open items are listed in signoff/pending with their figures:
   the lane's own buffers at those pins through its Liberty. The lane's
   electrical check (lane-signoff-7) and the flow's own unrouted-net check
   stand in.
-- The history broadcast from the top's history register to all eight
-  lanes reaches the lane pins with up to 551 ps of slew. Through the
-  lanes' Liberty this is a 7.2 ps setup miss; flat timing, with the
-  lanes' netlists and SPEF, reads -170.9 ps, since the lanes' input
-  buffers and hold buffers slow down on that slew. The broadcast needs
-  its own repeaters per lane, or a transition limit at the lane pins.
-- The fe_code window: the lane alone keeps 0.02 ps of output hold at SS;
-  at the top the same window misses by 4.0 ps in flat timing and by
-  9.9 ps through the lane's Liberty, which cannot credit the clock path
-  that code and pi_fclk share inside the lane (review row R16).
-- Hold at FF: 13 scan-in paths by up to 4.1 ps after the routed ECO, and
-  in flat timing the dsp inputs into the lanes by up to 8.5 ps.
+- The history broadcast from the top's history register in the east
+  column to all eight lanes. The lanes' views now limit the slew at
+  their pins to 120 ps, so the top's repair buffers the broadcast and
+  flat timing agrees with the Liberty; the routed ECO then stopped at
+  -30.9 ps on history_word into lane 0 (top-eco-4). The bus needs a
+  second register stage towards the far lanes, which the plan allows.
+- The fe_code window: the lane alone keeps +3.46 ps of setup and +0.89 ps
+  of output hold at SS (lane-signoff-9); at the top the window missed by
+  4.0 ps in flat timing (flat-2) and by 8.9 to 9.9 ps through the lane's
+  Liberty, which cannot credit the clock path that code and pi_fclk share
+  inside the lane (review row R16).
+- Hold at FF: 13 scan-in paths by up to 4.1 ps after the routed ECO
+  (top-signoff-2), and 17 paths by up to 6.6 ps before the ECO on the
+  new build (top-base-q3).
+- The top's routed ECO on the new build (top-eco-4) did not converge in
+  detailed route within the session.
 
 ## Tools
 
@@ -97,8 +102,8 @@ lock,design,bench,coverage,mutants` on both levels; the lane's flow through
 placement with its constraint, macro and supply checks; the floorplan and
 scan check on the placed lane and the tests that show each check failing
 on a bad input; the top's synthesis; and `signoff run --early` on both
-levels. On a fresh clone of commit 24cf0fc with an empty HOME it took 8 min
-46 s of wall time.
+levels. On a fresh clone of commit a916a88 with an empty HOME it took 16 min
+39 s of wall time, beside a route and a sign-off run on the same machine.
 
 ## Layout of the repository
 
@@ -120,12 +125,13 @@ levels. On a fresh clone of commit 24cf0fc with an empty HOME it took 8 min
 | Target | Work |
 |---|---|
 | lane-synth, lane-floorplan, lane-place, lane-cts, lane-route, lane-final | lane stages (ORFS, 8 threads) |
-| lane-eco | swap the forwarded-clock output buffers on the routed lane, into flow variant eco1 |
+| lane-eco | on the routed lane, into flow variant eco1: swap the forwarded-clock output buffers, feed and place the clock XOR for the fe_code window, repair setup and hold on the final SPEF |
 | lane-views | lane Liberty, one corner a session, and LEF |
 | top-eco | repair slew, setup and hold on the routed top's extracted wires, move stray clock sinks to a leaf, and route again along the kept guides, into flow variant eco1 |
 | top-synth, top-floorplan, top-place, top-cts, top-route, top-final | top stages |
 | signoff | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks |
 | own-checks, own-checks-catches | flat timing, fe skew, clock skew, utilization, SLVT share, and their bad inputs |
+| fe-bits | setup and hold slack of each fe_code bit and edge on the lane, at SS and FF (triage) |
 | check-scan-shift, check-reset-x | scan shift through every chain, four-state reset check (and -catches) |
 | floorplan-files | outlines and pin scripts from the synthesized netlists |
 | check-floorplan | floorplan and scan targets on the placed levels |
