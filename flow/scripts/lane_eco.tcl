@@ -1,8 +1,9 @@
 # Lane ECO on the routed database
 
-# Swap the forwarded-clock output buffers to ECO_BUFFER in place and route
-# their nets again, keeping every other wire. Each buffer keeps its west
-# edge, so a narrower cell leaves a gap for the fill.
+# Swap the forwarded-clock output buffers to ECO_BUFFER in place, rework
+# the clock XOR, repair setup and hold, and route the touched nets again,
+# keeping every other wire. Each buffer keeps its west edge, so a narrower
+# cell leaves a gap for the fill.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -111,7 +112,7 @@ foreach inst [list $clock_xor $nearest] place [list $code_place $clock_place] {
 }
 puts "lane eco: [$clock_xor getName] and [$nearest getName] exchanged places"
 
-# Repair setup and hold on the extracted wires
+# Repair setup and hold on the routed wires
 # Hold repair at the tree and at global route, on estimated wires, padded
 # some north inputs far beyond their need: history_word[90] had six
 # buffers and 87.6 ps of hold slack at FF, and missed setup at SS by
@@ -158,8 +159,6 @@ dict for {name names} $pins_after {
   }
 }
 # A Vt swap in place keeps every pin shape, so its nets keep their wires.
-# Routing them again is also what stopped the detailed route (a break in
-# history_word[86] after a swap on its path, then a crash).
 proc ::footprint {master} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master "" base
   return $base
