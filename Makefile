@@ -263,25 +263,24 @@ lane-eco:
 	$(LANE) FLOW_VARIANT=$(ECO_VARIANT) do-finish
 	$(LANE) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
-# ECO on the routed top: slew, setup and hold repaired on the extracted
-# wires and the new and resized cells legalized, in the flow variant eco1,
-# whose signal nets the flow's detailed route then routes again. The base
-# variant's routed database stays as it was.
+# ECO on the routed top: slew, setup and hold repaired on the base
+# variant's extracted wires, the new and resized cells legalized and the
+# touched nets routed again, in the flow variant eco1. The base variant's
+# routed database stays as it was. The finishing steps run without ORFS's
+# dependencies, which would route the copied variant again from its
+# copied timestamps.
 ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 8
+ECO_HOLD_MARGIN ?= 4
 .PHONY: top-eco
 top-eco:
 	for dir in results logs reports objects; do \
 	  rm -rf build/jitter_canceller/$$dir/asap7/jitter_canceller/$(ECO_VARIANT); \
 	  cp -rp build/jitter_canceller/$$dir/asap7/jitter_canceller/$(FLOW_VARIANT) build/jitter_canceller/$$dir/asap7/jitter_canceller/$(ECO_VARIANT); \
 	done
-	rm -f build/jitter_canceller/results/asap7/jitter_canceller/$(ECO_VARIANT)/5_1_* \
-	  build/jitter_canceller/results/asap7/jitter_canceller/$(ECO_VARIANT)/5_2_* \
-	  build/jitter_canceller/results/asap7/jitter_canceller/$(ECO_VARIANT)/5_3_* \
-	  build/jitter_canceller/results/asap7/jitter_canceller/$(ECO_VARIANT)/6_*
+	rm -f build/jitter_canceller/results/asap7/jitter_canceller/$(ECO_VARIANT)/6_*
 	rm -f build/jitter_canceller/objects/asap7/jitter_canceller/$(ECO_VARIANT)/klayout*
 	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) run ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_0_eco
-	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) \
+	  RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) do-finish
 	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) do-gds

@@ -14,17 +14,30 @@ source $::env(FLOW_SDC)
 source $::env(FLOW_SCRIPTS)/derate.tcl
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires for both corners
-# The stubs come off first, since extraction stops on a wire that lies
-# wholly inside a block pin (ODB-0420).
-::remove_abutting_stubs
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_route_eco_before.spef
-write_spef $spef
+# Read the base variant's final extraction for both corners
+# Extracting here, with the stubs taken off first (extraction stops on a
+# wire that lies wholly inside a block pin, ODB-0420), worked, but the
+# detailed route after it could only start from scratch: top-eco-4 took
+# every signal wire off, and its route had 7,192 violations left after
+# three passes of 15 minutes. The lane ECO reads its base's extraction
+# and routes only the nets that it touches, as this one now does.
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
+
+# Note each net's pins, to find the nets that the ECO changes
+proc ::net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set pins_before [::net_pins]
 
 # Report the slack that the ECO starts from
 proc ::eco_report {label} {
@@ -97,7 +110,12 @@ foreach net [$block getNets] {
 }
 set rehung 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+  # A clock gate stays where the tree put it: the tree below it was
+  # balanced from there, and hung on a leaf it made its registers 130 ps
+  # late (u_history.u_bus_gate in ecot-1, which then took 1,137 hold
+  # buffers on the history bus)
+  if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential] ||
+      [string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
@@ -164,45 +182,65 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Route the touched nets globally again, for the flow's detailed route
-# An incremental detailed route on this routed database left the old
-# wires beside the new ones (a million violations, then a crash), so
-# every signal wire goes and the flow's detailed route routes the whole
-# netlist again along the guides: the old ones for untouched nets, new
-# ones for the nets that the ECO made or changed.
-global_route -end_incremental -resistance_aware \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Find the nets that the ECO changed: new pins, moved or resized cells
+# A Vt swap in place keeps every pin shape, so its nets keep their wires.
+set nets {}
+set pins_after [::net_pins]
+dict for {name names} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names} {
+    lappend nets [$block findNet $name]
+  }
+}
+proc ::footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master "" base
+  return $base
+}
 set added 0
 foreach inst [$block getInsts] {
-  if {![dict exists $cells [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
     incr added
   }
-}
-set wires 0
-set unguided {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wires
-  }
-  # A net between two pins or more needs guides, unless it joins a die
-  # pin to the lane pin it lies on (the stubs of top_route_post.tcl)
-  set iterms [$net getITerms]
-  set bterms [$net getBTerms]
-  if {[llength $iterms] + [llength $bterms] >= 2 && [llength [$net getGuides]] == 0 &&
-      !([llength $bterms] == 1 && [llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] isBlock])} {
-    lappend unguided [$net getName]
+  if {![dict exists $cells $name] || [lindex [dict get $cells $name] 1] ne [$inst getLocation] ||
+      [::footprint [lindex [dict get $cells $name] 0]] ne [::footprint [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend nets [$iterm getNet]
+      }
+    }
   }
 }
-puts "ECO: $added cells added, $wires signal wires taken off"
-if {[llength $unguided]} {
-  error "ECO: [llength $unguided] nets have no route guides: [lrange $unguided 0 9]"
+set nets [lsort -unique $nets]
+puts "ECO: $added cells added, [llength $nets] nets to route again"
+
+# Route the touched nets again, keeping every other wire
+# The stubs come off for the route, as they were not there when the base
+# was routed, and go back on after it.
+::remove_abutting_stubs
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
 }
+global_route -end_incremental -resistance_aware \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 estimate_parasitics -global_routing
 ::eco_report "after global route"
-write_guides $::env(RESULTS_DIR)/route.guide
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+# Repair antennas on the new wires as the flow's route step does
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+::add_abutting_stubs
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
+
+# Fill the rows again
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
