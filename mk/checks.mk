@@ -136,3 +136,10 @@ fe-bits:
 	for corner in ss ff; do \
 	  $(CHECK_INPUTS) CHECK_LEVEL=lane CHECK_CORNER=$$corner $(STA_CHECK) scripts/triage/fe_bits.tcl || exit 1; \
 	done
+
+# Triage: setup slack of the top's broadcasts on one stage (not a check)
+TRIAGE_STAGE ?= 4_cts
+.PHONY: top-broadcast-slack
+top-broadcast-slack:
+	$(TOP) run TRIAGE_STAGE=$(TRIAGE_STAGE) RUN_SCRIPT=scripts/triage/broadcast_slack.tcl \
+	  RUN_LOG_NAME_STEM=broadcast_slack_$(TRIAGE_STAGE)
