@@ -19,7 +19,7 @@ foreach region [$block getRegions] {
 set released 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM" &&
-      [regexp {^(u_history\.history_|u_delay\.recent|u_ring\.u_registers\.)} [$inst getName]]} {
+      [regexp {^(u_history\.history_|u_delay\.recent)} [$inst getName]]} {
     $inst setPlacementStatus PLACED
     incr released
   }

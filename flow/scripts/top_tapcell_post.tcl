@@ -117,9 +117,9 @@ proc ::hold_unit {name patterns box} {
 
 set middle [::sram_gap 3 4]
 set ::held_units [::hold_unit broadcasts {u_history.history_* u_delay.recent*} $middle]
-# The register file's address reached the per-lane read fields, spread
-# over the strip, from the east column, and the routed base missed setup
-# there by 115 ps (top-route-6). From the next gap east, its fields, its
-# configuration outputs and the tap banks' request bus are all within
-# about 230 um.
-lappend ::held_units {*}[::hold_unit registers {u_ring.u_registers.*} [::sram_gap 4 5]]
+
+# The register file stays free. Held between the SRAMs of banks 4 and 5,
+# it took its read multiplexers and configuration registers into the gap
+# with it, and global route had 22,461 overflows left after two rounds,
+# against 4,720 without it (top-place-7); the routed ECO repairs its
+# decode instead.
