@@ -13,15 +13,3 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
-
-# Release the registers that top_floorplan_post.tcl set out in the strip
-# Legalization places them beside where they were held.
-set released 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" &&
-      [regexp {^(u_history\.history_|u_delay\.recent)} [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-    incr released
-  }
-}
-puts "Released $released held cells"
