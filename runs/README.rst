@@ -439,3 +439,25 @@ area without fill, taps or macros.
      -
      -
      - top_signoff_3.rst
+   * - top-place-7
+     - jitter_canceller
+     - the history bus and window registers, and in one variant the register file, held in the middle gaps of the strip through global placement; tree built, global route stopped unconverged in both; dropped
+     - -29.8 (held broadcasts), +58.4 (with the register file), placement estimate after the tree
+     -
+     -
+     - 4,720 and 22,461 after two rounds
+     -
+     -
+     -
+     - top_signoff_4.rst
+   * - ecot-1
+     - jitter_canceller
+     - the rewritten ECO on top-route-6, with clock gates still moved onto leaves: 1,137 hold buffers; global route of the touched nets stopped after 35 minutes
+     - -30.9 (its own view)
+     -
+     -
+     -
+     - not run
+     -
+     -
+     - top_signoff_4.rst

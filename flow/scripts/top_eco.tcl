@@ -227,6 +227,8 @@ global_route -end_incremental -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 estimate_parasitics -global_routing
 ::eco_report "after global route"
+# Keep the repaired database, so that a failed route can start again here
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 # Repair antennas on the new wires as the flow's route step does

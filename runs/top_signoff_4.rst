@@ -1,0 +1,121 @@
+Top: held broadcast registers tried and dropped, routed ECO on the extraction (top-place-7, ecot-1, top-eco-5, top-signoff-3)
+===========================================================================================================================
+
+The routed top of top-route-6 (runs/top_signoff_3.rst, variant base, 8
+threads) missed setup by 115.1 ps at SS, on the register file's decode
+and on the broadcasts from the east column to lane 0. This session tried
+to move the broadcast drivers to the middle of the strip, and rewrote the
+top ECO so that it routes only what it changes.
+
+Where the broadcasts start
+--------------------------
+
+On top-route-6 the 128 history bus registers lay at x = 365 to 428 um
+(median 403 um) and the 128 window registers at 360 to 425 um (median
+416 um), beside the history SRAM, with lane 0's pins 400 um away. A net
+from one driver to eight lanes in a row is as long wherever the driver
+lies within the row, so global placement had no reason to move it west.
+
+top-place-7 held these registers, and in one variant the register file's
+registers as well, in the gaps between the tap SRAMs above the channel
+between lanes 3 and 4 (set out evenly, FIRM through global placement,
+released for legalization). A region guide for the same cells stopped
+the timing-driven placer in its rebuffering (``[CRITICAL RSZ-2008]
+buffering pin input35/Y: wire step options empty``), and holding them at
+the floorplan stopped macro placement (``MPL-0050``), so they were set out
+after the tap cells. ``make top-broadcast-slack`` (placement-estimated
+wires, after the tree, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst setup slack (ps)
+     - top-route-6 base
+     - broadcasts held
+     - broadcasts and register file held
+   * - design
+     - -10.4
+     - -29.8 (ripple FIFO read into sample_out)
+     - +58.4
+   * - lane 0 history_word
+     - -10.4
+     - +96.7
+     - +103.6
+   * - lane 7 history_word
+     - +389.3
+     - +111.4
+     - +132.8
+   * - lane 0 ripple_window
+     - +15.3
+     - +239.7
+     - +255.5
+   * - register file read fields
+     - +74.9
+     - +55.2
+     - +58.4
+   * - global route overflow after two rounds
+     -
+     - 4,720
+     - 22,461
+
+Neither held variant routed. With the register file held, global route
+ran its 20 rounds, turned off the wide rule of two clock nets and was
+stopped after 47 minutes. With only the broadcasts held, it was in its
+second set of 20 rounds, one clock net's wide rule off, when it was
+stopped after 33 minutes. 3,398 of the 4,720 overflows after two rounds
+were horizontal, in the strip between x = 250 and 350 um: from the
+middle, the bus from the history SRAM in (128 bits), the window bus to
+the history write register (128) and the broadcasts themselves all cross
+the east half of the strip, whose 45 um the tap SRAMs fill but for 3 um.
+The top keeps the placement of top-route-6.
+
+The routed ECO
+--------------
+
+The ECO used to extract the routed wires itself and then take every
+signal wire off, so that detailed route started again from the guides;
+in top-eco-4 that route had 7,192 violations left after three passes of
+15 minutes. It now reads the base variant's final extraction, as the
+lane ECO does, and routes only the nets whose pins, cells or places the
+repair changed, keeping every other wire.
+
+The first run of the new script (ecot-1, on top-route-6) showed why the
+earlier ECOs added over a thousand hold buffers: the step that hangs
+registers left on a distant branch onto a leaf also moved two clock
+gates, among them the history bus gate, whose registers then ran late:
+hold repair started from -130.1 ps on history_word and inserted 1,137
+buffers. Its global route of the 2,959 touched nets spent more than 35
+minutes in maze routing and was stopped. Clock gates now
+stay where the tree put them.
+
+The same script was first run on top-route-6 as variant eco6, at 4
+threads, and stopped in detailed route to restart it at 12 (top-eco-5,
+``make top-eco NUM_CORES=12``, top-route-6's folders back in the variant
+base; named ecot-2 in commit bce9ae6). Both runs repaired alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (top-eco-5)
+     - Result
+   * - before, on the base's extraction
+     - setup -115.1 ps (TNS -5,397.3 ps), hold -6.6 ps
+   * - repair_design
+     - 142 buffers in 153 nets
+   * - repair_timing -setup (margin 10 ps)
+     - +10.1 ps, 316 cells resized
+   * - repair_timing -hold (margin 4 ps)
+     - 54 buffers, +4.1 ps
+   * - changed
+     - 197 cells added, 486 nets routed again
+   * - detailed route
+     - 9,739 violations after the first pass, 1,333 after the second;
+       stopped in the third with ``[ERROR DRT-1231] Pin
+       u_bank4.rdata_high\[36\]$_DFF_P_/D does not have access point``
+
+The detailed route in the ECO's session did not keep the old wires as
+intended: its first pass took 2 h 28 min of CPU time, as the base's full
+route's first pass did (2 h 25 min), and found as many violations. Why it
+routes everything again was not found. The script now writes the
+repaired database before the route, so that a failed route can start
+again from it. top-eco-6 is the same ECO at 8 threads.

@@ -127,11 +127,12 @@ levels. On a fresh clone of commit a916a88 with an empty HOME it took 16 min
 | lane-synth, lane-floorplan, lane-place, lane-cts, lane-route, lane-final | lane stages (ORFS, 8 threads) |
 | lane-eco | on the routed lane, into flow variant eco1: swap the forwarded-clock output buffers, feed and place the clock XOR for the fe_code window, repair setup and hold on the final SPEF |
 | lane-views | lane Liberty, one corner a session, and LEF |
-| top-eco | repair slew, setup and hold on the routed top's extracted wires, move stray clock sinks to a leaf, and route again along the kept guides, into flow variant eco1 |
+| top-eco | on the routed top, into flow variant eco1: move stray registers (not clock gates) to a clock leaf, repair slew, setup and hold on the base's final extraction, and route only the nets that changed |
 | top-synth, top-floorplan, top-place, top-cts, top-route, top-final | top stages |
 | signoff | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks |
 | own-checks, own-checks-catches | flat timing, fe skew, clock skew, utilization, SLVT share, and their bad inputs |
 | fe-bits | setup and hold slack of each fe_code bit and edge on the lane, at SS and FF (triage) |
+| top-broadcast-slack | setup slack of the top's broadcasts into the lanes and of the register file's reads at one stage, on estimated wires (triage) |
 | check-scan-shift, check-reset-x | scan shift through every chain, four-state reset check (and -catches) |
 | floorplan-files | outlines and pin scripts from the synthesized netlists |
 | check-floorplan | floorplan and scan targets on the placed levels |
