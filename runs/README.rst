@@ -461,3 +461,25 @@ area without fill, taps or macros.
      -
      -
      - top_signoff_4.rst
+   * - top-eco-5, top-eco-6
+     - jitter_canceller
+     - routed ECO on top-route-6 at 12 and 8 threads, repair on the base's extraction, only changed nets routed; both stopped in the third route pass on DRT-1231
+     - +10.1 (on the base's extraction, before the route)
+     -
+     - +4.1
+     -
+     - 1,333 after two passes
+     - +197
+     -
+     - top_signoff_4.rst
+   * - top-signoff-3
+     - jitter_canceller
+     - full sign-off run of the routed base (top-route-6), recorded; SIGNOFF FAIL: slack, electrical, LVS and DRC (lane cell older than the lane's library) fail, parasitics open
+     - -115.1
+     - -5,397
+     - -6.6 (FF); fe output hold -8.9
+     - 0
+     - 0 on 135 of 675 windows
+     -
+     - 3,094.8
+     - top_signoff_4.rst

@@ -118,4 +118,67 @@ intended: its first pass took 2 h 28 min of CPU time, as the base's full
 route's first pass did (2 h 25 min), and found as many violations. Why it
 routes everything again was not found. The script now writes the
 repaired database before the route, so that a failed route can start
-again from it. top-eco-6 is the same ECO at 8 threads.
+again from it.
+
+top-eco-6 is the same ECO at 8 threads (``make top-eco NUM_CORES=8``).
+It repaired exactly as top-eco-5 did, its route had the same 9,739
+violations after the first pass, and it stopped on the same pin in the
+third pass (stopped by hand after the error, as the run went on without
+result). The flop ``u_bank4.rdata_high[36]`` and every cell within 2 um
+of it are where the base put them, unresized: the ECO did not touch them.
+The likely cause, not proven: the session's router computes pin access
+with the base's wires in place, one of them over this D pin, and finds
+no access point once it has ripped the pin's own net up. The next try
+takes every signal wire off before the route again, as top-eco-4 did,
+since the router routes everything in any case.
+
+Full sign-off of the routed base (top-signoff-3)
+------------------------------------------------
+
+``signoff run signoff/jitter_canceller.toml -j 6 -D
+top_results=build/jitter_canceller/results/asap7/jitter_canceller/base
+--record`` on top-route-6, recorded in runs/signoff.csv, ended in
+``SIGNOFF FAIL jitter_canceller (not signed off): 24 passed; failed: drc,
+lvs, slack, electrical; open: parasitics``; signoff/pending was then
+brought to these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result (top-signoff-3)
+   * - lock, design, bench, coverage, mutants, goals, levels
+     - pass; coverage 99.47% of lines, 99.24% of branches; mutants 28 of
+       30 and 20 of 20 (survivors tap_bank.sv:413 and tap_bank.sv:126,
+       as in top-signoff-2)
+   * - equiv, rtl, gatesim, structure, size, placement, macros, grid,
+       routing, crossings, constrained, exceptions, sdc, corners
+     - pass; routing 362,815 um, 0 opens, 0 shorts
+   * - ir
+     - pass: VDD 1.95% (13.7 mV at tap bank 0's SRAM), VSS 1.74%
+   * - clocks
+     - pass: clock slew 58.0 ps at TT (at most 60), core_clk port skew
+       15.5 ps at SS
+   * - power
+     - pass: 113.4 mW at TT on the workload run
+   * - slack
+     - setup -115.1 ps at SS (213 endpoints, the register file's decode);
+       fe_code output hold -8.9 ps at SS (64 of 119); hold -6.6 ps at FF
+       (17 SRAM address inputs), -0.3 ps at SS and -3.6 ps at TT (one
+       scan input in tap bank 7)
+   * - electrical
+     - 23 lane pins over 120 ps of slew at SS (166.6 ps the worst), 2 at
+       TT and FF; port_buffers (tool row)
+   * - lvs, drc
+     - the lane cell in the top's GDS differs from the lane's library; the
+       DRC deck itself found 0 violations on 135 of 675 windows
+   * - parasitics
+     - the 1,048 abutting nets have no wire (tool row)
+
+The LVS and DRC misses come from the build's order, not from the
+layout: the top base merged the lane's GDS at 23:28, and lane-eco-3
+rewrote it at 23:52, after which the lane's views were written and the
+top was never finished again. The top's finishing steps must follow the
+lane's last ECO, as ``make signoff`` orders them. A copy of the base
+merged again with the current lane GDS (variant basem, ``do-gds``) was
+given to ``signoff run --only lvs`` (top-lvs-1): LVS_RESULT

@@ -10,7 +10,7 @@ the top `jitter_canceller`, which holds the ripple receiver and FIFO, the
 delay line, the ripple history SRAM, eight tap-bank SRAMs with their
 controllers and the register ring node.
 
-![Top at GDS (top-eco-3): eight lanes on the south edge, tap SRAMs above them, the 256x128 history SRAM in the east column, the top's logic in the strip and column](runs/jitter_canceller_6_final.png)
+![Top at GDS (top-route-6, before its ECO): eight lanes on the south edge, tap SRAMs above them, the 256x128 history SRAM in the east column, the top's logic in the strip and column](runs/jitter_canceller_6_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the design review is in
@@ -21,24 +21,27 @@ are in [doc/interface.rst](doc/interface.rst), and the design review is in
 The lane is signed off: rebuilt from a clean checkout, with its routed
 ECO for the fe_code window and for setup, its full `signoff run`
 (lane-signoff-9) ends in `SIGNOFF PASS`. The top is not signed off. Its
-last complete build is top-eco-3 (top-signoff-2, recorded in
-runs/signoff.csv), which passes every check but slack, electrical and
-parasitics, whose misses stand in signoff/pending; two of them are
-'tool:' rows. The lanes' views now limit the slew at every data input,
-and the top rebuilt against them (top-route-6) reads the same worst setup
-slack through the lanes' Liberty as in flat timing; its routed ECO
-(top-eco-4) did not finish within the session (runs/top_signoff_3.rst).
+newest full sign-off run (top-signoff-3, recorded in runs/signoff.csv)
+is on the routed base of top-route-6 before any ECO: `SIGNOFF FAIL`,
+with slack, electrical, LVS and DRC failing and parasitics open, every
+miss listed in signoff/pending. Setup misses by 115.1 ps there; the
+top's routed ECO, rewritten to repair on the base's extraction and route
+only what it changes, repairs setup to +10.1 ps and hold to +4.1 ps, but
+its detailed route stopped twice on a pin without access point
+(top-eco-5, top-eco-6), so no ECO database of this build exists yet. The
+LVS and DRC misses are of the build's order: the top's GDS holds the
+lane as drawn before the lane's last ECO (runs/top_signoff_4.rst).
 The RTL is frozen at commit fc11c3c: after it, every RTL change cites a
 report, a review row or a failing test. Each figure comes from the run
 named beside it (see [runs/](runs/README.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Codes per lane per cycle | 100% | 100% | lane-signoff-9, top-signoff-2 (bench workload) |
-| Ripple latency, pins to code | at most 24 cycles | 16.48 cycles | lane-signoff-9, top-signoff-2 (bench workload) |
-| Swap pause | at most 10 cycles | 6 cycles | lane-signoff-9, top-signoff-2 (bench workload) |
-| Coverage, lines and branches | 90% | lane 100% and 100%, top 99.5% and 99.2% | lane-signoff-9, top-signoff-2 |
-| Mutants caught | 85% all, 70% control | lane 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20 (survivors explained in runs/lane_signoff_6.rst, runs/lane_signoff_8.rst and runs/bench_rtl_1.rst) | lane-signoff-9, top-signoff-2 |
+| Codes per lane per cycle | 100% | 100% | lane-signoff-9, top-signoff-3 (bench workload) |
+| Ripple latency, pins to code | at most 24 cycles | 16.48 cycles | lane-signoff-9, top-signoff-3 (bench workload) |
+| Swap pause | at most 10 cycles | 6 cycles | lane-signoff-9, top-signoff-3 (bench workload) |
+| Coverage, lines and branches | 90% | lane 100% and 100%, top 99.5% and 99.2% | lane-signoff-9, top-signoff-3 |
+| Mutants caught | 85% all, 70% control | lane 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20 (survivors explained in runs/lane_signoff_6.rst, runs/lane_signoff_8.rst and runs/bench_rtl_1.rst) | lane-signoff-9, top-signoff-3 |
 | Lane setup and hold slack, SS and FF, both modes | 0 | +3.46 ps setup, +0.89 ps hold (fe_code window, SS); hold +10.6 ps at FF | lane-signoff-9 |
 | fe_code against pi_fclk | 500 ± 40 ps | lane alone -6.5 to +31.1 ps at SS, -4.6 to +16.5 ps at FF (checks-5); every lane at the top -3.9 to +36.0 ps at SS, -6.0 to +16.9 ps at FF (checks-4, earlier lane), common-path credit, no clock uncertainty | checks-5, checks-4 |
 | Lane static IR drop | 0.5% per rail | 0.42% (2.97 mV) | lane-signoff-9 |
@@ -48,14 +51,14 @@ named beside it (see [runs/](runs/README.rst)).
 | Utilization | lane 58%, top 52% | lane 56.3%, top 39.1% after the tree and repair | checks-4 |
 | SLVT share | at most 25% | lane 0.2%, top 0% | checks-4 |
 | Top core_clk skew and insertion, top and lanes, routed | 100 ps, 600 ps | 69.6 ps and 554.8 ps at SS, 49.8 ps and 348.6 ps at FF; lane_clk 7.7 ps | checks-4 |
-| Top clock slew at TT | 60 ps | 49.9 ps | top-signoff-2 |
-| Top global route | no overflow | 0, setup +20.2 ps, hold -1.8 ps after repair | top-route-5 |
-| Top detailed route after the ECO | clean | 0 violations | top-eco-3 |
-| Top setup and hold slack, Liberty lanes | 0 | -7.2 ps setup (history broadcast, 1 endpoint), -9.9 ps fe_code output hold (SS), -4.1 ps hold (FF, 13 scan-in paths) | top-signoff-2 |
-| Top flat timing, lanes' netlists and SPEF | 0 | setup -170.9 ps (func SS, history broadcast); hold -4.0 ps (fe_code, SS), -8.5 ps (FF) on top-eco-3 (flat-2); setup -115.1 ps, hold -6.6 ps (FF) on the routed base before its ECO, equal to the Liberty reading (flat-3) | flat-2, flat-3 |
-| Top static IR drop | 2.5% | VDD 1.95%, VSS 1.72% | top-signoff-2 |
-| Top DRC, LVS | clean | clean (DRC on 135 of 675 windows) | top-signoff-2 |
-| Top power at the workload | | 112.4 mW (TT), 104.4 mW of it the SRAMs' Liberty figures | top-signoff-2 |
+| Top clock slew at TT | 60 ps | 58.0 ps | top-signoff-3 |
+| Top global route | no overflow | 0; after repair -73.0 to +20.0 ps setup and +10.0 ps hold on its own estimate | top-route-6 |
+| Top detailed route | clean | base 0 violations (top-route-6); the ECO's route stopped on DRT-1231 with 1,333 violations after two passes (top-eco-5, top-eco-6) | top-route-6, top-eco-5 |
+| Top setup and hold slack, Liberty lanes | 0 | routed base before its ECO: -115.1 ps setup (SS, the register file's decode, 213 endpoints), -8.9 ps fe_code output hold (SS), -6.6 ps hold (FF, 17 SRAM address inputs); the unrouted ECO repair reaches +10.1 ps setup and +4.1 ps hold on the base's extraction | top-signoff-3, top-eco-5 |
+| Top flat timing, lanes' netlists and SPEF | 0 | routed base, func mode: setup -115.1 ps (SS), hold -2.9 ps (SS, fe_code) and -6.6 ps (FF) | flat-3 |
+| Top static IR drop | 2.5% | VDD 1.95%, VSS 1.74% | top-signoff-3 |
+| Top DRC, LVS | clean | DRC deck 0 violations on 135 of 675 windows; both fail on the lane cell, which the GDS holds as drawn before the lane's last ECO | top-signoff-3 |
+| Top power at the workload | | 113.4 mW (TT) | top-signoff-3 |
 | Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46; control outputs known: lane 8 of 8, top 18 of 18 | netsim-2 |
 | CI on a fresh clone | 180 min | 16 min 39 s (commit a916a88, beside a route and a sign-off run) | |
 
@@ -67,22 +70,24 @@ Open items are listed in signoff/pending with their figures:
   the lane's own buffers at those pins through its Liberty. The lane's
   electrical check (lane-signoff-7) and the flow's own unrouted-net check
   stand in.
-- The history broadcast from the top's history register in the east
-  column to all eight lanes. The lanes' views now limit the slew at
-  their pins to 120 ps, so the top's repair buffers the broadcast and
-  flat timing agrees with the Liberty; the routed ECO then stopped at
-  -30.9 ps on history_word into lane 0 (top-eco-4). The bus needs a
-  second register stage towards the far lanes, which the plan allows.
+- Setup at the top: -115.1 ps at SS on the routed base, on the register
+  file's decode, and up to -60 ps on the history and window broadcasts
+  into lane 0 (top-signoff-3). Holding the broadcast registers in the
+  middle of the strip cured the broadcasts at the tree but left global
+  route unconverged (top-place-7). The routed ECO repairs all of it on
+  the base's extraction (+10.1 ps), but its detailed route has not
+  finished: it stopped on DRT-1231 in the third pass at 12 and at 8
+  threads (top-eco-5, top-eco-6).
+- Slew at 23 lane pins over the views' 120 ps limit at SS, hold at FF
+  (-6.6 ps, 17 SRAM address inputs) and at SS and TT (one scan input) on
+  the same base; the ECO's repair of these is not routed either.
+- LVS and DRC of the top: its GDS was merged before the lane's last ECO
+  rewrote the lane's GDS (top-signoff-3); RERUN_LVS
 - The fe_code window: the lane alone keeps +3.46 ps of setup and +0.89 ps
   of output hold at SS (lane-signoff-9); at the top the window missed by
   4.0 ps in flat timing (flat-2) and by 8.9 to 9.9 ps through the lane's
   Liberty, which cannot credit the clock path that code and pi_fclk share
   inside the lane (review row R16).
-- Hold at FF: 13 scan-in paths by up to 4.1 ps after the routed ECO
-  (top-signoff-2), and 17 paths by up to 6.6 ps before the ECO on the
-  new build (top-base-q3).
-- The top's routed ECO on the new build (top-eco-4) did not converge in
-  detailed route within the session.
 
 ## Tools
 
