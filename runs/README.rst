@@ -483,3 +483,25 @@ area without fill, taps or macros.
      -
      - 3,094.8
      - top_signoff_4.rst
+   * - top-lvs-1
+     - jitter_canceller
+     - top-route-6's GDS merged again with the current lane GDS (variant basem); signoff run --only lvs passes, 7 of 7
+     -
+     -
+     -
+     -
+     - not run
+     -
+     -
+     - top_signoff_4.rst
+   * - checks-6
+     - both
+     - make own-checks on the routed top base (top-route-6) and the lane of lane-eco-3; flat timing fails as listed in signoff/pending, every other check passes
+     - -115.1 (flat, func SS)
+     - -11,612.9 (flat)
+     - -6.6 (FF, func and shift); -2.9 (fe_code, SS)
+     -
+     -
+     -
+     -
+     - top_signoff_4.rst

@@ -181,4 +181,48 @@ rewrote it at 23:52, after which the lane's views were written and the
 top was never finished again. The top's finishing steps must follow the
 lane's last ECO, as ``make signoff`` orders them. A copy of the base
 merged again with the current lane GDS (variant basem, ``do-gds``) was
-given to ``signoff run --only lvs`` (top-lvs-1): LVS_RESULT
+given to ``signoff run --only lvs`` (top-lvs-1): ``PASS  lvs  7 of 7
+items passed``, the lane traced to its pins and not inside. DRC was not
+run again on that copy (the deck took an hour in top-signoff-3).
+
+Own checks on the routed base (checks-6)
+----------------------------------------
+
+``make own-checks TOP_FINAL_RESULTS=build/jitter_canceller/results/asap7/jitter_canceller/base
+CHECKS_THREADS=4``, on top-route-6's final netlist and SPEF with the lane
+of lane-eco-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result (checks-6)
+   * - flat timing
+     - fail: func SS setup -115.1 ps (336 endpoints), hold -2.9 ps (65,
+       the fe_code window); func FF hold -6.6 ps (17); shift SS passes;
+       shift FF hold -6.6 ps (7)
+   * - fe skew
+     - pass: every lane -2.6 to +34.9 ps at SS and -4.7 to +16.3 ps at FF
+       with common-path credit (-19.7 to +51.9 ps at SS without it)
+   * - clock skew
+     - pass: core_clk 50.8 ps, insertion 511.8 ps at SS; 44.3 ps and
+       323.5 ps at FF; lane_clk 7.9 ps at SS, 3.9 ps at FF
+   * - utilization
+     - pass: lane 56.6% (58% would give 48.7 x 102.4 um against 49.248 x
+       103.68 um built), top 39.7% (52% would give 426.3 x 142.1 um against
+       447.12 x 149.04 um)
+   * - SLVT share
+     - pass: lane 0.2%, top 0%
+
+The scan shift and four-state reset simulations (netsim) were not run
+again on this build.
+
+Next
+----
+
+- Make the ECO's route finish: take every signal wire off before it, as
+  its router routes everything in any case, or find why pin access fails
+  on ``u_bank4.rdata_high[36]/D`` with the old wires in place.
+- Run the top's finishing steps after the lane's last ECO, so that the
+  top's GDS holds the lane as drawn now (top-lvs-1 shows LVS then
+  passes), and sign the ECO database off in full.

@@ -31,6 +31,9 @@ its detailed route stopped twice on a pin without access point
 (top-eco-5, top-eco-6), so no ECO database of this build exists yet. The
 LVS and DRC misses are of the build's order: the top's GDS holds the
 lane as drawn before the lane's last ECO (runs/top_signoff_4.rst).
+The top's figures come from top-route-6, built with the flow of commit
+de6f358, and from ECO runs of the script of commit 348ea7a; the lane's
+from lane-eco-3 (commit a916a88).
 The RTL is frozen at commit fc11c3c: after it, every RTL change cites a
 report, a review row or a failing test. Each figure comes from the run
 named beside it (see [runs/](runs/README.rst)).
@@ -43,24 +46,24 @@ named beside it (see [runs/](runs/README.rst)).
 | Coverage, lines and branches | 90% | lane 100% and 100%, top 99.5% and 99.2% | lane-signoff-9, top-signoff-3 |
 | Mutants caught | 85% all, 70% control | lane 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20 (survivors explained in runs/lane_signoff_6.rst, runs/lane_signoff_8.rst and runs/bench_rtl_1.rst) | lane-signoff-9, top-signoff-3 |
 | Lane setup and hold slack, SS and FF, both modes | 0 | +3.46 ps setup, +0.89 ps hold (fe_code window, SS); hold +10.6 ps at FF | lane-signoff-9 |
-| fe_code against pi_fclk | 500 ± 40 ps | lane alone -6.5 to +31.1 ps at SS, -4.6 to +16.5 ps at FF (checks-5); every lane at the top -3.9 to +36.0 ps at SS, -6.0 to +16.9 ps at FF (checks-4, earlier lane), common-path credit, no clock uncertainty | checks-5, checks-4 |
+| fe_code against pi_fclk | 500 ± 40 ps | lane alone -6.5 to +31.1 ps at SS, -4.6 to +16.5 ps at FF (checks-5); every lane at the top -2.6 to +34.9 ps at SS, -4.7 to +16.3 ps at FF (checks-6, routed base), common-path credit, no clock uncertainty | checks-5, checks-6 |
 | Lane static IR drop | 0.5% per rail | 0.42% (2.97 mV) | lane-signoff-9 |
 | Lane core_clk latency, port skew | 600 ps, 50 ps | 230 ps mean, 10.1 ps (SS) | lane-signoff-9 |
 | Lane power at the workload | | 8.09 mW (TT) | lane-signoff-9 |
 | Lane DRC, LVS, routing | clean | clean | lane-signoff-9 |
-| Utilization | lane 58%, top 52% | lane 56.3%, top 39.1% after the tree and repair | checks-4 |
-| SLVT share | at most 25% | lane 0.2%, top 0% | checks-4 |
-| Top core_clk skew and insertion, top and lanes, routed | 100 ps, 600 ps | 69.6 ps and 554.8 ps at SS, 49.8 ps and 348.6 ps at FF; lane_clk 7.7 ps | checks-4 |
+| Utilization | lane 58%, top 52% | lane 56.6%, top 39.7% after the tree and repair | checks-6 |
+| SLVT share | at most 25% | lane 0.2%, top 0% | checks-6 |
+| Top core_clk skew and insertion, top and lanes, routed | 100 ps, 600 ps | 50.8 ps and 511.8 ps at SS, 44.3 ps and 323.5 ps at FF; lane_clk 7.9 ps (SS) | checks-6 |
 | Top clock slew at TT | 60 ps | 58.0 ps | top-signoff-3 |
 | Top global route | no overflow | 0; after repair -73.0 to +20.0 ps setup and +10.0 ps hold on its own estimate | top-route-6 |
 | Top detailed route | clean | base 0 violations (top-route-6); the ECO's route stopped on DRT-1231 with 1,333 violations after two passes (top-eco-5, top-eco-6) | top-route-6, top-eco-5 |
 | Top setup and hold slack, Liberty lanes | 0 | routed base before its ECO: -115.1 ps setup (SS, the register file's decode, 213 endpoints), -8.9 ps fe_code output hold (SS), -6.6 ps hold (FF, 17 SRAM address inputs); the unrouted ECO repair reaches +10.1 ps setup and +4.1 ps hold on the base's extraction | top-signoff-3, top-eco-5 |
-| Top flat timing, lanes' netlists and SPEF | 0 | routed base, func mode: setup -115.1 ps (SS), hold -2.9 ps (SS, fe_code) and -6.6 ps (FF) | flat-3 |
+| Top flat timing, lanes' netlists and SPEF | 0 | routed base: func setup -115.1 ps (SS), func hold -2.9 ps (SS, fe_code) and -6.6 ps (FF); shift SS passes, shift FF hold -6.6 ps | checks-6 |
 | Top static IR drop | 2.5% | VDD 1.95%, VSS 1.74% | top-signoff-3 |
 | Top DRC, LVS | clean | DRC deck 0 violations on 135 of 675 windows; both fail on the lane cell, which the GDS holds as drawn before the lane's last ECO | top-signoff-3 |
 | Top power at the workload | | 113.4 mW (TT) | top-signoff-3 |
-| Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46; control outputs known: lane 8 of 8, top 18 of 18 | netsim-2 |
-| CI on a fresh clone | 180 min | 16 min 39 s (commit a916a88, beside a route and a sign-off run) | |
+| Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46; control outputs known: lane 8 of 8, top 18 of 18 (on the top-eco-3 build; not run again on top-route-6) | netsim-2 |
+| CI on a fresh clone | 180 min | 16 min 52 s (commit 348ea7a, beside the own checks and an LVS run) | |
 
 Open items are listed in signoff/pending with their figures:
 
@@ -82,10 +85,12 @@ Open items are listed in signoff/pending with their figures:
   (-6.6 ps, 17 SRAM address inputs) and at SS and TT (one scan input) on
   the same base; the ECO's repair of these is not routed either.
 - LVS and DRC of the top: its GDS was merged before the lane's last ECO
-  rewrote the lane's GDS (top-signoff-3); RERUN_LVS
+  rewrote the lane's GDS (top-signoff-3). A copy merged again with the
+  current lane passes `signoff run --only lvs` (top-lvs-1); DRC was not
+  run again on it.
 - The fe_code window: the lane alone keeps +3.46 ps of setup and +0.89 ps
   of output hold at SS (lane-signoff-9); at the top the window missed by
-  4.0 ps in flat timing (flat-2) and by 8.9 to 9.9 ps through the lane's
+  2.9 ps in flat timing (checks-6) and by 8.9 ps through the lane's
   Liberty, which cannot credit the clock path that code and pi_fclk share
   inside the lane (review row R16).
 
@@ -107,8 +112,9 @@ lock,design,bench,coverage,mutants` on both levels; the lane's flow through
 placement with its constraint, macro and supply checks; the floorplan and
 scan check on the placed lane and the tests that show each check failing
 on a bad input; the top's synthesis; and `signoff run --early` on both
-levels. On a fresh clone of commit a916a88 with an empty HOME it took 16 min
-39 s of wall time, beside a route and a sign-off run on the same machine.
+levels. On a fresh clone of commit 348ea7a with an empty HOME it took 16 min
+52 s of wall time, beside the project's own checks and an LVS run on the
+same machine.
 
 ## Layout of the repository
 
