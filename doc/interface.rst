@@ -413,11 +413,12 @@ serves a ring read, and slots 10 to 15 are idle.
    * - history_word
      - in
      - 128
-     - history word, shared by all lanes
+     - history word, valid in the cycle of ``history_load``
    * - history_phase
      - in
      - 4
-     - position in the word of the lane's next update sample, shared
+     - position in the word of the lane's next update sample, valid in
+       the cycle of ``history_load``
    * - history_load
      - in
      - 1
@@ -425,7 +426,10 @@ serves a ring read, and slots 10 to 15 are idle.
 
 The lane keeps the ternary signs of three words (48 samples). When it
 captures ``history_load``, it shifts the oldest word out and the new word
-in, converting samples to signs with its dead zone. The word and phase
+in, converting samples to signs with its dead zone. Lanes 0 to 3 and
+lanes 4 to 7 are driven from separate copies of the bus, each of which
+changes only in its own lanes' slots, so a lane must not use the word or
+the phase in any other cycle. The word and phase
 sent to lane N in its slot are those that make the lane's sign slice at
 each update equal ``tern(d[n(u-4) - D - k])``. The top sends a lane no
 load until the word's samples have been written since the core reset, so

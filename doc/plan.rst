@@ -187,8 +187,9 @@ Top
        core_clk cycle, repeats or drops at its marks and counts slips
    * - delay_line
      - core_clk
-     - delays the samples by ALIGN cycles (0 to 63) and loads the window
-       register, whose TAPS samples are broadcast to the eight lanes
+     - delays the samples by ALIGN cycles (0 to 63) and loads the two
+       copies of the window register, one for lanes 0 to 3 and one for
+       lanes 4 to 7, which broadcast its TAPS samples
    * - ripple_history
      - core_clk
      - collects aligned samples into 16-sample words, writes them into
@@ -226,12 +227,22 @@ The delay line is a 63-stage shift register of samples with a selector.
 For ALIGN = 0 the selector passes the FIFO output register, and for ALIGN
 = a it takes stage a. The window register takes the selected sample d[n]
 as its sample 0 and shifts the older samples along, so that it holds the
-TAPS newest aligned samples. It sits in the middle of the strip and drives
-the port registers of all eight lanes in one cycle, about 700 ps at SS to
-the far lanes. The path from the FIFO output register through the
-selector into the window register is one stage. The history
+TAPS newest aligned samples. The path from the FIFO output register
+through the selector into the window register is one stage. The history
 collector takes the same d[n] at the same edge, so the history and the FIR
 window hold the same aligned stream.
+
+The window register is built twice. One copy drives the port registers of
+lanes 0 to 3 and the other those of lanes 4 to 7, and each is placed above
+its own four lanes, so that no net of the window runs the length of the
+row. A single register drives all eight lanes from wherever its inputs
+pull it: beside the history SRAM it was 400 um from lane 0 and missed
+setup into that lane by up to 53 ps at SS (top-signoff-3). The two copies
+always hold the same samples, so synthesis would merge them. The always
+block that loads them carries the keep attribute, which Yosys honours on
+the flops it makes (a keep on the signals alone does not stop the merge).
+The history collector reads
+the copy of lanes 4 to 7, which is the nearer one to the history SRAM.
 
 History
 ~~~~~~~
@@ -258,9 +269,17 @@ the next edge. The SRAM then serves a frame of 16 edges.
 
 A slot is the SRAM edge at which the access happens. The read address is
 registered one edge earlier. The SRAM output register, a repeater register
-in the middle of the strip and the lane's port register follow, so that
-every lane captures its word three edges after its slot, with
-history_load and history_phase through matching registers.
+and the lane's port register follow, so that every lane captures its word
+three edges after its slot, with history_load and history_phase through
+matching registers.
+
+Like the window register, the repeater register is built twice, for
+lanes 0 to 3 and for lanes 4 to 7, each with history_phase beside it and
+with its own clock gate, which opens only in the slots of its own four
+lanes. history_load is one register for each lane at the same stage as
+the repeater, so a lane still captures its load with its word and the
+depths below do not change. A single repeater beside the history SRAM
+missed setup into lane 0 by up to 60 ps at SS (top-signoff-3).
 
 Two pipeline depths set the schedule:
 
@@ -399,10 +418,47 @@ address and write data into held registers and flips the request toggle.
 The core side sees the toggle through a two-flop synchronizer, runs the
 access, loads status and read data into held registers and flips the
 acknowledge toggle. The ring link sees that toggle through its own
-synchronizer and sends the three response bytes. A register access takes
-one core_clk cycle. A HIST read waits for slot 9, and a tap access waits
-until its controller is idle with bank_ready high. While the core side is
-in reset the ring link answers a request with status 0x01 by itself.
+synchronizer and sends the three response bytes. A HIST read waits for
+slot 9, and a tap access waits until its controller is idle with
+bank_ready high. While the core side is in reset the ring link answers a
+request with status 0x01 by itself.
+
+The register file runs each access through four states on core_clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Edge
+     - Action at the end of the state
+   * - IDLE
+     - A
+     - a clock gate, opened by the toggle edge, captures the held command,
+       address and write data
+   * - SELECT
+     - A + 1
+     - the address decode is registered on the free-running clock: region,
+       one-hot lane, one-hot field and one-hot bank
+   * - FETCH
+     - A + 2
+     - every lane's field register takes the selected field, and a write
+       strobe for a configuration register is registered
+   * - DECODE
+     - A + 3
+     - a register write takes effect, the answer is loaded and the
+       acknowledge toggle flips, or a HIST or tap access is started
+
+A is the first edge after the synchronized request toggle has changed, and
+a register access flips the acknowledge toggle at A + 3. The decode is
+registered because the address flops run on the gated clock, which
+arrives about 75 ps after the free-running one, and the decoded fields
+select registers beside all eight lanes and read them back across the
+die. Decoded and used in one cycle, that path missed setup by 115 ps at
+SS (top-signoff-3). The extra state delays a response by at most one
+ring_clk cycle, because the ring side samples the acknowledge toggle on
+ring_clk, ten core_clk cycles apart. A tap access still starts its
+controller with one strobe, so an SRAM write and the live write of the
+same access stay in one cycle.
 
 Latency
 -------
@@ -797,8 +853,18 @@ Placement
    * - tap-bank controller N
      - strip, west of SRAM N, above the west half of lane N
      -
-   * - delay line and window register
-     - strip, about x = 199, above lanes 3 and 4
+   * - delay line
+     - strip, above lanes 4 and 5
+     -
+   * - window register, copy for lanes 0 to 3
+     - strip, above lanes 2 and 3
+     -
+   * - window register, copy for lanes 4 to 7
+     - strip, above lanes 4 and 5
+     -
+   * - history repeater copies
+     - strip, both at the middle of the row, each at the inner end of
+       its own four lanes
      -
    * - ring register file
      - strip, above lanes 6 and 7

@@ -3279,7 +3279,7 @@ module jitter_canceller_tb;
     join
     if (!answered || (status != 8'h01 && status != 8'h00)) fail($sformatf("TAP read across core_rst_n answered %0d status 0x%02h", answered, status));
     else check_count[CK_RESET]++;
-    restart_after_core_first_access(16'h0121, 16'h007f, 16'd2, "DEADZONE");
+    restart_after_core_first_access(16'h0121, 16'h007f, 16'd2, "DEADZONE", 0);
     reg_expect(16'h0121, 16'h007f, 16'd2, "DEADZONE after core_rst_n");
     reg_expect(16'h0001, 16'h003f, 16'd0, "ALIGN after core_rst_n");
     reg_expect(16'h0003, 16'hffff, 16'h0000, "RSLIP after core_rst_n");
@@ -3312,7 +3312,7 @@ module jitter_canceller_tb;
       end
     join
     if (answered && (status != 8'h00 || value != 16'h4a43) && status != 8'h01) fail("read across all resets answered wrongly");
-    restart_after_core_first_access(16'h0100, 16'h003f, 16'h0019, "LCTRL");
+    restart_after_core_first_access(16'h0100, 16'h003f, 16'h0019, "LCTRL", 0);
     wait_cycles(600);
     for (int l = 0; l < lane_count; l++) begin
       lstat_read(l);
@@ -3323,15 +3323,22 @@ module jitter_canceller_tb;
   endtask
 
   // Access in the first ring cycle after core_rst_n, then restart the reference
+  // A nonzero hold_cycles limits the check to answers that start within that many core cycles of the release,
+  // for a register that leaves its reset value on its own (READY after the SRAM clear).
   task automatic restart_after_core_first_access(input logic [15:0] address, input logic [15:0] mask,
-                                                 input logic [15:0] reset_value, input string name);
+                                                 input logic [15:0] reset_value, input string name,
+                                                 input int hold_cycles);
     logic [7:0] status;
     logic [15:0] value;
     bit answered;
+    real release_time;
+    bit held;
+    release_time = $realtime;
     ring_raw_first(1'b0, address, 16'h0000, status, value, answered, 3000.0);
     if (!answered && ring_tolerant) ring_raw(1'b0, address, 16'h0000, status, value, answered, 3000.0);
+    held = hold_cycles == 0 || ring_first_time < release_time + real'(hold_cycles) * core_period;
     if (!answered) fail($sformatf("%s read in the first cycle after core_rst_n got no response", name));
-    else if (status == 8'h00 && (value & mask) != (reset_value & mask)) fail($sformatf("%s read 0x%04h right after core_rst_n", name, value));
+    else if (status == 8'h00 && held && (value & mask) != (reset_value & mask)) fail($sformatf("%s read 0x%04h right after core_rst_n", name, value));
     else if (status != 8'h00 && status != 8'h01) fail($sformatf("%s read after core_rst_n answered status 0x%02h", name, status));
     else check_count[CK_RESET]++;
     restart_after_core_reset();
@@ -3475,23 +3482,37 @@ module jitter_canceller_tb;
       reference_core_reset();
 
       // The lane asks for a new bin at once but holds bin 0 until a grant, which waits for bank_ready
-      ring_raw_first(1'b0, 16'h0103, 16'h0000, status, value, answered, 2000.0);
-      if (answered && status == 8'h01) ring_raw(1'b0, 16'h0103, 16'h0000, status, value, answered, 2000.0);
+      // A read whose answer starts within 256 core cycles of the release was sampled during the SRAM clear. How
+      // many core cycles an access takes is left open, so a later answer is judged by the READY read after it.
       begin
+        real clear_end;
+        real lstat_answer;
+        real ready_answer;
         logic [7:0] ready_status;
         logic [15:0] ready;
         bit ready_answered;
+        clear_end = $realtime + 256.0 * core_period;
+        ring_raw_first(1'b0, 16'h0103, 16'h0000, status, value, answered, 2000.0);
+        if (answered && status == 8'h01) ring_raw(1'b0, 16'h0103, 16'h0000, status, value, answered, 2000.0);
+        lstat_answer = ring_first_time;
         ring_raw(1'b0, 16'h0002, 16'h0000, ready_status, ready, ready_answered, 2000.0);
+        ready_answer = ring_first_time;
         if (!answered || status != 8'h00 || !ready_answered || ready_status != 8'h00) begin
           fail($sformatf("LSTAT or READY read after core_rst_n answered status 0x%02h 0x%02h", status, ready_status));
-        end else if (ready[0]) begin
-          fail("READY of lane 0 high before its SRAM clear can have ended, LSTAT not checked");
+        end else if (ready[0] && ready_answer < clear_end) begin
+          fail($sformatf("READY of lane 0 high %0.1f ns after core_rst_n, before its SRAM clear can have ended",
+                         ready_answer - (clear_end - 256.0 * core_period)));
+        end else if (ready[0] && lstat_answer >= clear_end) begin
+          note("LSTAT and READY after core_rst_n both answered after the SRAM clear, LSTAT not checked");
         end else if (value[5:0] != 6'd0) begin
           fail($sformatf("lane 0: LSTAT %0d while bank_ready is low after core_rst_n, bin 0 expected until a grant",
                          value[5:0]));
         end else begin
           check_count[CK_RESET]++;
         end
+        progress($sformatf("edges: LSTAT answered %0.1f ns and READY %0.1f ns after core_rst_n",
+                           lstat_answer - (clear_end - 256.0 * core_period),
+                           ready_answer - (clear_end - 256.0 * core_period)));
       end
 
       // The lane leaves reset four edges after the synchronizer first sees core_rst_n high, and the code FIFO
@@ -3608,7 +3629,7 @@ module jitter_canceller_tb;
       for (int l = 0; l < lane_count; l++) go_lost(l, "");
       pulse_resets(RESET_CORE, '0, 40.0, 0.0, 0.0, 0.0);
       for (int l = 0; l < lane_count; l++) code_mode[l] = CODE_BIN;
-      restart_after_core_first_access(16'h0002, 16'h00ff, 16'h0000, "READY");
+      restart_after_core_first_access(16'h0002, 16'h00ff, 16'h0000, "READY", 256);
       wait_cycles(400);
       for (int l = 0; l < lane_count; l++) begin
         lstat_read(l);

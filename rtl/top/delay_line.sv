@@ -5,7 +5,8 @@ module delay_line (
   input  logic         core_rst_n,
   input  logic [5:0]   align,
   input  logic [7:0]   sample_in,
-  output logic [127:0] recent
+  output logic [127:0] recent_west,
+  output logic [127:0] recent_east
 );
 
   logic [503:0] stages;
@@ -32,12 +33,18 @@ module delay_line (
   assign line = {stages, sample_in};
   assign aligned = (align <= filled) ? line[8*align +: 8] : 8'd0;
 
-  // Window register, sample 0 newest
+  // Window registers, sample 0 newest
+  // One copy drives lanes 0 to 3 and the other lanes 4 to 7, so that each
+  // is placed beside its own half of the row. keep stops synthesis from
+  // merging the two, since they always hold the same samples.
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      recent <= '0;
+      recent_west <= '0;
+      recent_east <= '0;
     end else begin
-      recent <= {recent[119:0], aligned};
+      recent_west <= {recent_west[119:0], aligned};
+      recent_east <= {recent_east[119:0], aligned};
     end
   end
 

@@ -91,11 +91,15 @@ module jitter_canceller (
   logic [7:0]         ripple_repeats;
   logic [7:0]         ripple_drops;
   logic [5:0]         align;
-  logic [127:0]       recent;
-  logic [8*TAPS-1:0]  ripple_window;
+  logic [127:0]       recent_west;
+  logic [127:0]       recent_east;
+  logic [8*TAPS-1:0]  window_west;
+  logic [8*TAPS-1:0]  window_east;
 
-  logic [127:0]       history_word;
-  logic [3:0]         history_phase;
+  logic [127:0]       history_word_west;
+  logic [3:0]         history_phase_west;
+  logic [127:0]       history_word_east;
+  logic [3:0]         history_phase_east;
   logic [7:0]         history_load;
   logic               hist_start;
   logic [11:0]        hist_index;
@@ -164,28 +168,32 @@ module jitter_canceller (
   );
 
   delay_line u_delay (
-    .core_clk   (core_clk),
-    .core_rst_n (unit_rst_n),
-    .align      (align),
-    .sample_in  (ripple_sample),
-    .recent     (recent)
+    .core_clk    (core_clk),
+    .core_rst_n  (unit_rst_n),
+    .align       (align),
+    .sample_in   (ripple_sample),
+    .recent_west (recent_west),
+    .recent_east (recent_east)
   );
 
-  assign ripple_window = recent[8*TAPS-1:0];
+  assign window_west = recent_west[8*TAPS-1:0];
+  assign window_east = recent_east[8*TAPS-1:0];
 
   ripple_history u_history (
-    .core_clk      (core_clk),
-    .core_rst_n    (unit_rst_n),
-    .scan_en       (scan_en),
-    .recent        (recent),
-    .delay         (delay),
-    .hist_start    (hist_start),
-    .hist_index    (hist_index),
-    .hist_done     (hist_done),
-    .hist_sample   (hist_sample),
-    .history_word  (history_word),
-    .history_phase (history_phase),
-    .history_load  (history_load)
+    .core_clk           (core_clk),
+    .core_rst_n         (unit_rst_n),
+    .scan_en            (scan_en),
+    .recent             (recent_east),
+    .delay              (delay),
+    .hist_start         (hist_start),
+    .hist_index         (hist_index),
+    .hist_done          (hist_done),
+    .hist_sample        (hist_sample),
+    .history_word_west  (history_word_west),
+    .history_phase_west (history_phase_west),
+    .history_word_east  (history_word_east),
+    .history_phase_east (history_phase_east),
+    .history_load       (history_load)
   );
 
   // Register ring
@@ -430,9 +438,9 @@ module jitter_canceller (
     .pi_fclk       (pi_fclk0),
     .core_clk      (core_clk),
     .core_rst_n    (lane_core_rst_n),
-    .ripple_window (ripple_window),
-    .history_word  (history_word),
-    .history_phase (history_phase),
+    .ripple_window (window_west),
+    .history_word  (history_word_west),
+    .history_phase (history_phase_west),
     .history_load  (history_load[0]),
     .bank_ready    (bank_ready[0]),
     .bank_swap     (bank_swap[0]),
@@ -467,9 +475,9 @@ module jitter_canceller (
     .pi_fclk       (pi_fclk1),
     .core_clk      (core_clk),
     .core_rst_n    (lane_core_rst_n),
-    .ripple_window (ripple_window),
-    .history_word  (history_word),
-    .history_phase (history_phase),
+    .ripple_window (window_west),
+    .history_word  (history_word_west),
+    .history_phase (history_phase_west),
     .history_load  (history_load[1]),
     .bank_ready    (bank_ready[1]),
     .bank_swap     (bank_swap[1]),
@@ -504,9 +512,9 @@ module jitter_canceller (
     .pi_fclk       (pi_fclk2),
     .core_clk      (core_clk),
     .core_rst_n    (lane_core_rst_n),
-    .ripple_window (ripple_window),
-    .history_word  (history_word),
-    .history_phase (history_phase),
+    .ripple_window (window_west),
+    .history_word  (history_word_west),
+    .history_phase (history_phase_west),
     .history_load  (history_load[2]),
     .bank_ready    (bank_ready[2]),
     .bank_swap     (bank_swap[2]),
@@ -541,9 +549,9 @@ module jitter_canceller (
     .pi_fclk       (pi_fclk3),
     .core_clk      (core_clk),
     .core_rst_n    (lane_core_rst_n),
-    .ripple_window (ripple_window),
-    .history_word  (history_word),
-    .history_phase (history_phase),
+    .ripple_window (window_west),
+    .history_word  (history_word_west),
+    .history_phase (history_phase_west),
     .history_load  (history_load[3]),
     .bank_ready    (bank_ready[3]),
     .bank_swap     (bank_swap[3]),
@@ -578,9 +586,9 @@ module jitter_canceller (
     .pi_fclk       (pi_fclk4),
     .core_clk      (core_clk),
     .core_rst_n    (lane_core_rst_n),
-    .ripple_window (ripple_window),
-    .history_word  (history_word),
-    .history_phase (history_phase),
+    .ripple_window (window_east),
+    .history_word  (history_word_east),
+    .history_phase (history_phase_east),
     .history_load  (history_load[4]),
     .bank_ready    (bank_ready[4]),
     .bank_swap     (bank_swap[4]),
@@ -615,9 +623,9 @@ module jitter_canceller (
     .pi_fclk       (pi_fclk5),
     .core_clk      (core_clk),
     .core_rst_n    (lane_core_rst_n),
-    .ripple_window (ripple_window),
-    .history_word  (history_word),
-    .history_phase (history_phase),
+    .ripple_window (window_east),
+    .history_word  (history_word_east),
+    .history_phase (history_phase_east),
     .history_load  (history_load[5]),
     .bank_ready    (bank_ready[5]),
     .bank_swap     (bank_swap[5]),
@@ -652,9 +660,9 @@ module jitter_canceller (
     .pi_fclk       (pi_fclk6),
     .core_clk      (core_clk),
     .core_rst_n    (lane_core_rst_n),
-    .ripple_window (ripple_window),
-    .history_word  (history_word),
-    .history_phase (history_phase),
+    .ripple_window (window_east),
+    .history_word  (history_word_east),
+    .history_phase (history_phase_east),
     .history_load  (history_load[6]),
     .bank_ready    (bank_ready[6]),
     .bank_swap     (bank_swap[6]),
@@ -689,9 +697,9 @@ module jitter_canceller (
     .pi_fclk       (pi_fclk7),
     .core_clk      (core_clk),
     .core_rst_n    (lane_core_rst_n),
-    .ripple_window (ripple_window),
-    .history_word  (history_word),
-    .history_phase (history_phase),
+    .ripple_window (window_east),
+    .history_word  (history_word_east),
+    .history_phase (history_phase_east),
     .history_load  (history_load[7]),
     .bank_ready    (bank_ready[7]),
     .bank_swap     (bank_swap[7]),

@@ -48,6 +48,7 @@ module register_file #(
   typedef enum logic [2:0] {
     IDLE,
     SELECT,
+    FETCH,
     DECODE,
     WAIT_HIST,
     WAIT_TAP
@@ -65,14 +66,21 @@ module register_file #(
   logic [15:0] address;
   logic [15:0] data;
 
+  logic [3:0]  offset;
+  logic        global_hit;
+  logic        lane_hit;
+  logic        hist_hit;
+  logic        tap_hit;
+  logic        tap_beyond;
+  logic        is_write;
   logic        is_global;
   logic        is_lane;
   logic        is_hist;
   logic        is_tap;
   logic        tap_unused;
-  logic [2:0]  lane;
-  logic [3:0]  offset;
-  logic [2:0]  bank;
+  logic [5:0]  field_select;
+  logic [7:0]  lane_select;
+  logic [7:0]  bank_select;
   logic [15:0] read_value;
   logic [7:0][15:0] lane_field;
   logic [15:0] lane_value;
@@ -86,6 +94,7 @@ module register_file #(
   logic [7:0]  select_deadzone;
   logic [7:0]  select_delay;
   logic [15:0] tap_value;
+  logic        bank_done;
 
   // Synchronize the ring side's crossing reset
   sync_2ff u_reset_sync (
@@ -130,28 +139,42 @@ module register_file #(
   end
 
   // Decode the address
-  assign is_global = (address[15:2] == 14'd0);
-  assign is_lane = (address[15:7] == 9'd2) && (offset <= 4'd5);
-  assign is_hist = (address[15:12] == 4'h4);
-  assign is_tap = (address[15:13] == 3'b100);
-  assign tap_unused = ({1'b0, offset} >= 5'(TAPS));
-  assign lane = address[6:4];
   assign offset = address[3:0];
-  assign bank = address[12:10];
+  assign global_hit = (address[15:2] == 14'd0);
+  assign lane_hit = (address[15:7] == 9'd2) && (offset <= 4'd5);
+  assign hist_hit = (address[15:12] == 4'h4);
+  assign tap_hit = (address[15:13] == 3'b100);
+  assign tap_beyond = ({1'b0, offset} >= 5'(TAPS));
 
-  // Decode the register writes a cycle ahead
-  // The address and write flag hold from the capture in IDLE until the
-  // next IDLE, so a strobe decoded in SELECT and registered is high in
-  // exactly the DECODE cycle that the old combinational strobe was. The
-  // registered strobe spares the ring writes the address decode on their
-  // way to the configuration registers beside each lane.
-  assign select_write = (state == SELECT) && write;
-  assign select_align = select_write && (address == 16'h0001);
+  // Register the decode in SELECT
+  // The request flops run on the gated capture clock, which arrives late,
+  // and the decode steers registers beside every lane. From FETCH on, the
+  // sequencer and the lane fields therefore take the request from these
+  // flops on the free-running clock, which hold it until the next capture.
+  // The address and data buses to the controllers still come from the
+  // request flops, which have held them for three edges when the start
+  // strobe arrives.
+  always_ff @(posedge core_clk) begin
+    is_write <= write;
+    is_global <= global_hit;
+    is_lane <= lane_hit;
+    is_hist <= hist_hit;
+    is_tap <= tap_hit;
+    tap_unused <= tap_beyond;
+    field_select <= (offset < 4'd5) ? (6'd1 << offset) : 6'b100000;
+    lane_select <= 8'd1 << address[6:4];
+    bank_select <= 8'd1 << address[12:10];
+  end
+
+  // Decode the register writes in FETCH
+  // The registered strobe is high in the DECODE cycle, as the answer is.
+  assign select_write = (state == FETCH) && is_write;
+  assign select_align = select_write && is_global && field_select[1];
 
   for (genvar index = 0; index < 8; index++) begin : gen_write
-    assign select_control[index] = select_write && is_lane && (lane == index[2:0]) && (offset == 4'd0);
-    assign select_deadzone[index] = select_write && is_lane && (lane == index[2:0]) && (offset == 4'd1);
-    assign select_delay[index] = select_write && is_lane && (lane == index[2:0]) && (offset == 4'd2);
+    assign select_control[index] = select_write && is_lane && lane_select[index] && field_select[0];
+    assign select_deadzone[index] = select_write && is_lane && lane_select[index] && field_select[1];
+    assign select_delay[index] = select_write && is_lane && lane_select[index] && field_select[2];
   end
 
   always_ff @(posedge core_clk) begin
@@ -201,34 +224,44 @@ module register_file #(
     end
   end
 
-  // Select each lane's field a cycle ahead
+  // Select each lane's field in FETCH
   // The status buses come from all eight lanes across the die, so the
-  // field is picked beside each lane first and the lane in the next cycle.
+  // field is picked beside each lane first and the lane in DECODE.
   always_ff @(posedge core_clk) begin
     for (int index = 0; index < 8; index++) begin
-      case (offset)
-        4'd0: lane_field[index] <= {10'd0, cfg_hyst[index], cfg_mu[index], cfg_adapt[index]};
-        4'd1: lane_field[index] <= {9'd0, cfg_deadzone[index]};
-        4'd2: lane_field[index] <= {4'd0, delay[index]};
-        4'd3: lane_field[index] <= {10'd0, stat_bin[index]};
-        4'd4: lane_field[index] <= stat_swaps[index];
-        default: lane_field[index] <= {stat_drops[index], stat_repeats[index]};
-      endcase
+      lane_field[index] <= ({16{field_select[0]}} & {10'd0, cfg_hyst[index], cfg_mu[index], cfg_adapt[index]})
+                         | ({16{field_select[1]}} & {9'd0, cfg_deadzone[index]})
+                         | ({16{field_select[2]}} & {4'd0, delay[index]})
+                         | ({16{field_select[3]}} & {10'd0, stat_bin[index]})
+                         | ({16{field_select[4]}} & stat_swaps[index])
+                         | ({16{field_select[5]}} & {stat_drops[index], stat_repeats[index]});
     end
   end
 
   // Read multiplexer
-  assign lane_value = lane_field[lane];
+  always_comb begin
+    lane_value = 16'd0;
+    tap_value = 16'd0;
+    for (int index = 0; index < 8; index++) begin
+      lane_value = lane_value | ({16{lane_select[index]}} & lane_field[index]);
+      tap_value = tap_value | ({16{bank_select[index]}} & tap_rdata[index]);
+    end
+  end
+
+  assign bank_done = |(tap_done & bank_select);
 
   always_comb begin
     read_value = 16'd0;
     if (is_global) begin
-      case (offset)
-        4'd0: read_value = 16'h4A43;
-        4'd1: read_value = {10'd0, align};
-        4'd2: read_value = {8'd0, bank_ready};
-        default: read_value = {ripple_drops, ripple_repeats};
-      endcase
+      if (field_select[0]) begin
+        read_value = 16'h4A43;
+      end else if (field_select[1]) begin
+        read_value = {10'd0, align};
+      end else if (field_select[2]) begin
+        read_value = {8'd0, bank_ready};
+      end else begin
+        read_value = {ripple_drops, ripple_repeats};
+      end
     end else if (is_lane) begin
       read_value = lane_value;
     end
@@ -240,15 +273,14 @@ module register_file #(
   assign tap_bin = address[9:4];
   assign tap_index = address[3:0];
   assign tap_data = data;
-  assign tap_value = tap_rdata[bank];
 
   always_ff @(posedge core_clk) begin
     if (!cross_rst_n) begin
       hist_start <= 1'b0;
       tap_start <= 8'd0;
     end else begin
-      hist_start <= (state == DECODE) && is_hist && !write;
-      tap_start <= ((state == DECODE) && is_tap && !tap_unused) ? (8'd1 << bank) : 8'd0;
+      hist_start <= (state == DECODE) && is_hist && !is_write;
+      tap_start <= ((state == DECODE) && is_tap && !tap_unused) ? bank_select : 8'd0;
     end
   end
 
@@ -268,11 +300,15 @@ module register_file #(
         end
 
         SELECT: begin
+          state <= FETCH;
+        end
+
+        FETCH: begin
           state <= DECODE;
         end
 
         DECODE: begin
-          if (is_hist && !write) begin
+          if (is_hist && !is_write) begin
             state <= WAIT_HIST;
           end else if (is_tap && !tap_unused) begin
             state <= WAIT_TAP;
@@ -290,7 +326,7 @@ module register_file #(
         end
 
         default: begin
-          if (tap_done[bank]) begin
+          if (bank_done) begin
             answer_toggle <= !answer_toggle;
             state <= IDLE;
           end
@@ -304,11 +340,11 @@ module register_file #(
   always_ff @(posedge core_clk) begin
     if (state == DECODE) begin
       answer_unmapped <= !(is_global || is_lane || is_hist || is_tap);
-      answer_data <= write ? 16'd0 : read_value;
+      answer_data <= is_write ? 16'd0 : read_value;
     end else if ((state == WAIT_HIST) && hist_done) begin
       answer_data <= {{8{hist_sample[7]}}, hist_sample};
-    end else if ((state == WAIT_TAP) && tap_done[bank]) begin
-      answer_data <= write ? 16'd0 : tap_value;
+    end else if ((state == WAIT_TAP) && bank_done) begin
+      answer_data <= is_write ? 16'd0 : tap_value;
     end
   end
 

@@ -10,8 +10,10 @@ module ripple_history (
   input  logic [11:0]       hist_index,
   output logic              hist_done,
   output logic [7:0]        hist_sample,
-  output logic [127:0]      history_word,
-  output logic [3:0]        history_phase,
+  output logic [127:0]      history_word_west,
+  output logic [3:0]        history_phase_west,
+  output logic [127:0]      history_word_east,
+  output logic [3:0]        history_phase_east,
   output logic [7:0]        history_load
 );
 
@@ -20,6 +22,9 @@ module ripple_history (
   logic         full;
 
   logic [3:0]   slot_lane;
+  logic [3:0]   next_slot_lane;
+  logic [7:0]   slot_select;
+  logic [11:0]  slot_delay;
   logic         lane_read_1;
   logic [2:0]   lane_1;
   logic [11:0]  delay_1;
@@ -63,7 +68,8 @@ module ripple_history (
   logic [3:0]   phase_5;
   logic         hist_5;
   logic         hist_valid_5;
-  logic         bus_clk;
+  logic         west_clk;
+  logic         east_clk;
 
   // Count samples entering the window register
   // window_index is the index of window sample 0; it runs in step with the
@@ -84,7 +90,32 @@ module ripple_history (
   always_ff @(posedge core_clk) begin
     lane_read_1 <= !slot_lane[3];
     lane_1 <= slot_lane[2:0];
-    delay_1 <= delay[slot_lane[2:0]];
+  end
+
+  // Select that lane's DELAY one edge ahead
+  // The DELAY registers are spread along the strip, so the multiplexer
+  // takes a registered one-hot select rather than a decode of
+  // window_index. Reset points it at lane 1, the slot lane of the reset
+  // index.
+  assign next_slot_lane = window_index[3:0] + 4'd3;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      slot_select <= 8'd2;
+    end else begin
+      slot_select <= next_slot_lane[3] ? 8'd0 : (8'd1 << next_slot_lane[2:0]);
+    end
+  end
+
+  always_comb begin
+    slot_delay = 12'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      slot_delay = slot_delay | ({12{slot_select[lane]}} & delay[lane]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    delay_1 <= slot_delay;
   end
 
   // Find the word one ahead of the newest sign sample and its phase
@@ -226,16 +257,33 @@ module ripple_history (
   end
 
   // Drive the history bus to the lanes
-  clock_gate u_bus_gate (
+  // Lanes 0 to 3 and lanes 4 to 7 each have their own repeater register
+  // and clock gate, so that each copy is placed beside its own half of the
+  // row. A copy loads only in its own lanes' slots.
+  clock_gate u_west_gate (
     .clk         (core_clk),
-    .enable      (load_5 != 8'd0),
+    .enable      (load_5[3:0] != 4'd0),
     .test_enable (scan_en),
-    .gated_clk   (bus_clk)
+    .gated_clk   (west_clk)
   );
 
-  always_ff @(posedge bus_clk) begin
-    history_word <= read_word;
-    history_phase <= phase_5;
+  clock_gate u_east_gate (
+    .clk         (core_clk),
+    .enable      (load_5[7:4] != 4'd0),
+    .test_enable (scan_en),
+    .gated_clk   (east_clk)
+  );
+
+  (* keep *)
+  always_ff @(posedge west_clk) begin
+    history_word_west <= read_word;
+    history_phase_west <= phase_5;
+  end
+
+  (* keep *)
+  always_ff @(posedge east_clk) begin
+    history_word_east <= read_word;
+    history_phase_east <= phase_5;
   end
 
   always_ff @(posedge core_clk) begin
