@@ -198,8 +198,14 @@ ci:
 
 # Full build: every level from a clean checkout to GDS, then sign-off and
 # the project's own checks. The lane's views feed the top, so the lane
-# comes first; a failing step does not stop the later ones.
+# and its ECO come first, and the whole top follows them: its synthesis,
+# its timing-driven steps and the core_clk balance read the lane's views,
+# and its GDS merges the lane's. The lane's sign-off runs beside the top's
+# flow, and the top's beside the own checks. A failing step does not stop
+# the later ones. The wall time goes to build/signoff/make_signoff.txt.
 .PHONY: lane-gds top-gds signoff-lane signoff-top signoff-scripts signoff
+SIGNOFF_LANE_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 6
 
 lane-gds:
 	$(MAKE) lane-synth
@@ -219,10 +225,10 @@ top-gds:
 	$(MAKE) top-eco
 
 signoff-lane:
-	signoff run signoff/canceller_lane.toml --out build/signoff/canceller_lane
+	signoff run signoff/canceller_lane.toml -j $(SIGNOFF_LANE_JOBS) --out build/signoff/canceller_lane
 
 signoff-top:
-	signoff run signoff/jitter_canceller.toml --out build/signoff/jitter_canceller
+	signoff run signoff/jitter_canceller.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/jitter_canceller
 
 signoff-scripts:
 	status=0; \
@@ -232,12 +238,15 @@ signoff-scripts:
 	exit $$status
 
 signoff:
-	status=0; \
+	mkdir -p build/signoff
+	start=$$(date +%s); status=0; \
 	$(MAKE) lane-gds || status=1; \
-	$(MAKE) signoff-lane || status=1; \
-	$(MAKE) top-gds || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) signoff-scripts || status=1; \
+	echo "lane and views: $$(( $$(date +%s) - start )) s" > build/signoff/make_signoff.txt; \
+	$(MAKE) -k -j 2 --output-sync=recurse signoff-lane top-gds || status=1; \
+	echo "lane sign-off and top to GDS: $$(( $$(date +%s) - start )) s" >> build/signoff/make_signoff.txt; \
+	$(MAKE) -k -j 2 --output-sync=recurse signoff-top signoff-scripts || status=1; \
+	echo "top sign-off and own checks: $$(( $$(date +%s) - start )) s" >> build/signoff/make_signoff.txt; \
+	cat build/signoff/make_signoff.txt; \
 	exit $$status
 
 # ECO on the routed lane, in the flow variant eco1: the forwarded-clock

@@ -6,7 +6,10 @@ design and the test or run that covers it. Rows R1 to R10 come from the
 review of the architecture, rows R11 to R15 from the review of the plan
 that followed. Row R16 was found in the lane's clock tree run and changes
 the forwarded-clock structure of the plan; that change has not had a
-review of its own.
+review of its own. Rows R17 to R22 come from the review of the outline
+goals and the closure changes after RTL freeze (register file, broadcast
+copies, lane outline, forwarded-clock leaf, top outline), held before
+their runs.
 
 Architecture
 ------------
@@ -259,3 +262,99 @@ Plan
        share inside the lane, and flat timing reads the lane a few
        picoseconds worse than the lane alone, so the top's window is
        still listed in signoff/pending.
+
+Closure after RTL freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R17
+     - high
+     - A lane outline of 49.248 x 101.52 um gives 57.8% for the 2,810 um2
+       of cells and tap cells measured at freeze, so it met neither the
+       58% target nor a smaller die. The top's die follows from the lane's
+       shape through the 3:1 aspect, so a lane chosen alone can miss the
+       top's goal that a different shape of the same area meets.
+     - The floorplan generator takes every lane shape on the lane's grid
+       within 4,990 um2 and keeps the one that gives the smallest planned
+       top, 49.680 x 97.200 um (59.9%), for a planned die of 421.2 x
+       140.4 um. The lane's M3 north pins stay east of the tap SRAM above
+       the lane's west end, where only M5 pins lie.
+     - signoff goal on die_area_um2 at both levels; make check-utilization
+       (within 2 points of each target); global route of the lane with the
+       new pins had no overflow (lane-fp-2).
+   * - R18
+     - high
+     - Moving only the toggle flops to a short lane_clk branch would leave
+       the code flops 45 ps later at FF and about twice that at SS, past
+       what the window leaves. Driving the ten flops' leaf from the pin
+       alone still leaves about 38 ps of shared path at SS, whose derate
+       the Liberty view cannot credit, so the window's setup and hold
+       through the view sum to about 0 ps.
+     - All ten forwarded-clock flops stay on one leaf buffer of their own,
+       now driven from the lane_clk pin's net. The 3.8 ps lost between the
+       lane alone and flat timing was traced to the lane_clk pin's net:
+       flat timing annotates it from the top's extraction only and drops
+       the lane's 764 ohm and 2.9 fF inside, so the edge reaches the tree
+       17.6 ps earlier, with 2.6 ps less common-path credit. The window
+       through the view needs a further cut of the shared or derated path;
+       it stays open.
+     - signoff fe output slack on both levels at SS and FF; make
+       check-fe-skew on every lane; the lane_clk skew check.
+   * - R19
+     - medium
+     - The top's hold repair would see -8.9 ps on every feN_code through
+       the Liberty and add delay bit by bit on nets that abut their die
+       pins, moving the code against its forwarded clock.
+     - Every feN_code and pi_fclkN net is set dont_touch at the top after
+       global placement, so the lane alone sets the window.
+     - the top's placement log (Front end: nets kept from repair); make
+       check-fe-skew at the top.
+   * - R20
+     - high
+     - Registering only the lane-field select would clear 23 of the 42
+       register-file endpoints that failed at SS (top-signoff-3); the read
+       multiplexer, the bank done select and a write strobe also decoded
+       the captured address, launched 75 ps late on the gated capture
+       clock. Per-lane select copies placed beside each lane would meet
+       their input with no slack.
+     - The whole decode (region, lane, bank and field one-hots, the write
+       flag) is registered once in SELECT on the free-running clock beside
+       the address, and a FETCH state samples the lane fields and forms
+       the write strobes. A SRAM write and its live-tap write keep one
+       strobe. The DELAY select of the history read is registered an edge
+       ahead.
+     - bench ring runs (every run passes, bench-top-2); setup at the tree
+       (top-rtl-1: +137.5 ps on lane_field); signoff setup at SS on the
+       routed top.
+   * - R21
+     - high
+     - Each broadcast register drives all eight lanes, so wirelength-driven
+       placement is indifferent along the row and its input pulls it east,
+       400 um from lane 0 (-60.4 ps). A keep attribute on the duplicated
+       registers' signals does not stop Yosys from merging equal registers
+       in a flat top.
+     - The window register and the history repeater each have one copy for
+       lanes 0-3 and one for lanes 4-7, at the same stage, so latency and
+       D_min are unchanged; keep on the always_ff block holds them apart
+       (both copies found in the synthesized netlist), and each history
+       copy has its own clock gate.
+     - setup at the tree (top-rtl-1: lane 0 history_word -10.4 to +159.1
+       ps); signoff setup and slew on the lane pins of the routed top.
+   * - R22
+     - medium
+     - With the tap SRAMs above the lanes, the die height is at least the
+       lane height plus the 42 um SRAM, so narrower channels gain nothing
+       once the height sets the die; an outline attempt judged by channel
+       width alone cannot reach the goal.
+     - Each outline attempt is derived from both bounds (height and the
+       lane row's width) and judged at global route (runs/closure_1.rst).
+     - the outline attempts' floorplan and global route figures.
+

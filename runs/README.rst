@@ -505,3 +505,69 @@ area without fill, taps or macros.
      -
      -
      - top_signoff_4.rst
+   * - top-rtl-1
+     - jitter_canceller
+     - tree (variant rtlfix), ring decode registered and broadcast copies, base floorplan
+     - +3.5 (estimated wires)
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure_1.rst
+   * - bench-top-2, bench-lane-2
+     - both
+     - bench, coverage and mutants on the new RTL: every run passes; mutants top 27 of 30 and 20 of 20, lane 29 of 30 and 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench_mutants_2.rst
+   * - lane-fp-1
+     - canceller_lane
+     - global route at 49.680 x 97.200 um, north pins east of 18.3 um
+     -
+     -
+     -
+     - 276
+     -
+     -
+     -
+     - closure_1.rst
+   * - lane-fp-2, lane-fp-3
+     - canceller_lane
+     - global route, M3 pins east of 18.3 um and M5 along the edge (fp-2), or both along the edge (fp-3)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+     - closure_1.rst
+   * - lane-route-8
+     - canceller_lane
+     - GDS, ECO and views of lane-fp-2 (variants n49u, n49ue)
+     - +20.7 (ECO, extracted)
+     -
+     - +10.5
+     - 0
+     - 0
+     -
+     -
+     - closure_1.rst
+   * - top-outline-1
+     - jitter_canceller
+     - global route of three outlines at the 59,600 um2 goal: all overflow
+     - -192.8 (ol1)
+     -
+     -
+     - 12,693 (ol1), 377,680 (ol2)
+     -
+     -
+     -
+     - closure_1.rst

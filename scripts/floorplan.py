@@ -20,8 +20,12 @@ SRAM_64_INPUTS = 8 + 64 + 2
 SRAM_128_INPUTS = 8 + 128 + 2
 
 # Targets
-GROWTH = 1.15                # scan netlist to placed design after the tree and repair
+# The lane's placed content at RTL freeze (checks-6) was 2,810 um2 of cells
+# and tap cells against 2,496 um2 of scan netlist.
+GROWTH = 1.126               # scan netlist to placed design after the tree and repair
 LANE_UTILIZATION = 0.58
+LANE_AREA_GOAL = 4990.0      # the lane's outline goal at RTL freeze
+LANE_UTILIZATION_CEILING = 0.60
 TOP_UTILIZATION = 0.52       # a ceiling once the strip sets the die
 HOLD_BUFFERS_PER_INPUT = 5
 LANES = 8
@@ -31,6 +35,27 @@ EAST_MIN = 22.0              # 256x128 plus its pin channel and the ripple recei
 LANE_MARGIN_X = 0.432        # core inset from the lane outline
 LANE_MARGIN_Y = 0.540
 TOP_MARGIN_Y = 0.270         # one row: the rails of the outer rows stay inside the die
+
+# Smallest top that the lane's shape is chosen for: lanes abutting but for
+# the core_clk trunk's channel, the tap SRAMs upright above the lanes with a
+# row band below them, and the 256x128 with its pin channel in the east
+# column. The lane's north pins stay clear of the SRAM above them, so the
+# band needs no room for their escape.
+PLAN_TRUNK_CHANNEL = 2.160   # core_clk and core_rst_n pins, the pin buffer
+PLAN_STRIP = SRAM_64[1] + 0.930 + TOP_MARGIN_Y
+PLAN_EAST = SRAM_128[0] + 2.580
+ROW_HEIGHT_TOP = 0.270
+NORTH_PINS_FROM = SRAM_64[0] + 1.080 + 0.500   # east of the SRAM above the lane and its halo
+
+# Top arrangements
+SRAM_PIN_GRID = 0.048        # M4 pitch
+MACRO_HALO = 1.080           # rows kept from a macro's edge
+STRAP_PAIR = 0.312           # M5 VDD and VSS straps with their spacing
+STRAP_INSET = 1.120          # west strap of a channel's pair from the channel's east side
+STRAP_CLEARANCE = 0.200      # pins kept from a strap
+SRAM_GAP = 1.080             # between SRAMs stacked in a column
+COLUMN_CHANNEL_MIN = 4.320   # logic between two SRAM columns
+COLUMN_STRIP = 17.820        # strip above 123.12 um lanes in a 59,600 um2 die
 
 
 def snap_up(value, grid):
@@ -68,29 +93,42 @@ def scan_flops(netlist_path):
     return count
 
 
+def smallest_top(width, height):
+    """Die height of the planned 3:1 top around eight lanes of one shape."""
+    by_height = height + PLAN_STRIP
+    by_width = (LANES * width + PLAN_TRUNK_CHANNEL + PLAN_EAST) / 3
+    return snap_up(max(by_height, by_width), ROW_HEIGHT_TOP)
+
+
 def derive(args):
     lane_synth = cell_area(args.lane_stat)
     lane_flops = scan_flops(args.lane_netlist)
     lane_scan = lane_synth + lane_flops * SCAN_FLOP_GROWTH
     lane_placed = lane_scan * GROWTH
-    lane_core = lane_placed / LANE_UTILIZATION
 
-    # Smallest 3:1 die whose width holds the lanes, channels and east column
+    # Lane shape on its grid within the outline goal that gives the smallest top
+    # A lower utilization decides between shapes that give the same top.
     best = None
-    height = snap_up(math.sqrt(lane_core), HEIGHT_GRID)
-    while height < 400:
-        core_height = height - 2 * LANE_MARGIN_Y
-        width = snap_up(lane_core / core_height + 2 * LANE_MARGIN_X, LANE_WIDTH_GRID)
-        die_height = snap_up(height + STRIP_MIN, HEIGHT_GRID)
-        die_width = 3 * die_height
-        east = die_width - LANES * width - (LANES - 1) * CHANNEL
-        if east >= EAST_MIN:
-            best = (width, height, die_width, die_height, east)
-            break
-        height += HEIGHT_GRID
+    for columns in range(80, 160):
+        width = columns * LANE_WIDTH_GRID
+        for rows in range(30, 70):
+            height = rows * HEIGHT_GRID
+            if width * height > LANE_AREA_GOAL:
+                continue
+            core = (width - 2 * LANE_MARGIN_X) * (height - 2 * LANE_MARGIN_Y)
+            if lane_placed / core > LANE_UTILIZATION_CEILING:
+                continue
+            key = (smallest_top(width, height), lane_placed / core)
+            if best is None or key < best[0]:
+                best = (key, width, height)
     if best is None:
-        sys.exit("floorplan: no outline fits")
-    width, height, die_width, die_height, east = best
+        sys.exit("floorplan: no lane outline within the goal")
+    _, width, height = best
+    plan_height = smallest_top(width, height)
+
+    # A given outline replaces the derived one
+    if args.lane_outline:
+        width, height = args.lane_outline
 
     result = {
         "lane_synth": lane_synth,
@@ -100,32 +138,10 @@ def derive(args):
         "lane_width": width,
         "lane_height": height,
         "lane_core": (width - 2 * LANE_MARGIN_X) * (height - 2 * LANE_MARGIN_Y),
-        "die_width": die_width,
-        "die_height": die_height,
-        "strip": die_height - height,
-        "east": east,
+        "plan_height": plan_height,
+        "lane_given": bool(args.lane_outline),
     }
     result["lane_utilization"] = lane_placed / result["lane_core"]
-
-    if args.top_stat:
-        top_synth = cell_area(args.top_stat)
-        top_flops = scan_flops(args.top_netlist)
-        top_scan = top_synth + top_flops * SCAN_FLOP_GROWTH
-        hold = HOLD_BUFFERS_PER_INPUT * (LANES * SRAM_64_INPUTS + SRAM_128_INPUTS) * HOLD_BUFFER_AREA
-        srams = LANES * SRAM_64[0] * SRAM_64[1] + SRAM_128[0] * SRAM_128[1]
-        available = die_width * die_height - LANES * width * height
-        result.update({
-            "top_synth": top_synth,
-            "top_flops": top_flops,
-            "top_scan": top_scan,
-            "top_placed": top_scan * GROWTH + hold,
-            "hold_buffers": hold,
-            "srams": srams,
-            "top_available": available,
-        })
-        result["top_utilization"] = (result["top_placed"] + srams) / available
-        if result["top_utilization"] > TOP_UTILIZATION:
-            sys.exit(f"floorplan: top utilization {result['top_utilization']:.1%} over {TOP_UTILIZATION:.0%}")
     return result
 
 
@@ -135,14 +151,19 @@ def header(title, figures):
     return "\n".join(lines) + "\n"
 
 
-def lane_files(figures, folder):
+def lane_files(figures, folder, upper_from=NORTH_PINS_FROM):
     width = figures["lane_width"]
     height = figures["lane_height"]
     notes = [
         f"Scan netlist {figures['lane_scan']:.0f} um2 ({figures['lane_synth']:.0f} synthesized, "
         f"{figures['lane_flops']} scan flops), {figures['lane_placed']:.0f} um2 placed at {GROWTH}x,",
-        f"{figures['lane_utilization']:.1%} of the {figures['lane_core']:.0f} um2 core.",
+        f"{figures['lane_utilization']:.1%} of the {figures['lane_core']:.0f} um2 core; the shape within "
+        f"{LANE_AREA_GOAL:.0f} um2 that gives",
+        f"the smallest planned top, {3 * figures['plan_height']:.2f} x {figures['plan_height']:.2f} um.",
     ]
+    if figures["lane_given"]:
+        notes[1:] = [f"{figures['lane_utilization']:.1%} of the {figures['lane_core']:.0f} um2 core of a given outline."]
+    folder.mkdir(parents=True, exist_ok=True)
     (folder / "floorplan.mk").write_text(
         header("Canceller lane outline", notes)
         + f"\nexport DIE_AREA = 0 0 {width:.3f} {height:.3f}\n"
@@ -150,34 +171,211 @@ def lane_files(figures, folder):
         + f"{width - LANE_MARGIN_X:.3f} {height - LANE_MARGIN_Y:.3f}\n"
     )
     (folder / "floorplan.tcl").write_text(
-        header("Canceller lane pins", notes) + LANE_PINS.format(width=width, height=height)
+        header("Canceller lane pins", notes) + LANE_PINS.format(width=width, height=height, north_from=0.5, upper_from=upper_from)
     )
 
 
-def top_files(figures, folder):
-    notes = [
-        f"Die {figures['die_width']:.2f} x {figures['die_height']:.2f} um, lanes "
-        f"{figures['lane_width']:.3f} x {figures['lane_height']:.2f} um, channels {CHANNEL} um, "
-        f"strip {figures['strip']:.2f} um, east column {figures['east']:.2f} um.",
-        f"Top cells {figures['top_placed']:.0f} um2 placed ({figures['top_scan']:.0f} scan netlist at "
-        f"{GROWTH}x, {figures['hold_buffers']:.0f} hold buffers), SRAMs {figures['srams']:.0f} um2,",
-        f"{figures['top_utilization']:.1%} of the {figures['top_available']:.0f} um2 outside the lanes.",
+def sram_below(top, height):
+    """Lowest y at which an SRAM reaches no higher than top, its pins on the M4 tracks."""
+    return snap_up(snap_down(top - height, ROW_HEIGHT), SRAM_PIN_GRID)
+
+
+def sram_above(bottom):
+    """Lowest y on the row and M4 grids at or above bottom."""
+    return snap_up(snap_up(bottom, ROW_HEIGHT), SRAM_PIN_GRID)
+
+
+def straps(lanes, trunk):
+    """M5 pitch and offset: an eighth of the lane pitch, a pair 1.12 um inside the trunk channel's east side."""
+    pitch = (lanes[1] - lanes[0]) / 8
+    return pitch, (trunk[1] - STRAP_INSET) % pitch
+
+
+def arrange_built(figures):
+    width = figures["lane_width"]
+    height = figures["lane_height"]
+    die_height = snap_up(height + STRIP_MIN, HEIGHT_GRID)
+    while 3 * die_height < LANES * width + (LANES - 1) * CHANNEL + EAST_MIN:
+        die_height += HEIGHT_GRID
+    die_width = 3 * die_height
+    core_top = die_height - TOP_MARGIN_Y
+    lanes = [index * (width + CHANNEL) for index in range(LANES)]
+    lane_east = lanes[-1] + width
+    trunk = (lanes[4] - CHANNEL, lanes[4])
+    middle = lanes[4] - CHANNEL / 2
+    return {
+        "die_width": die_width,
+        "die_height": die_height,
+        "lanes": lanes,
+        "banks": [(x, sram_below(die_height, SRAM_64[1]), "MY") for x in lanes],
+        "history": (snap_down(die_width - SRAM_128[0], SITE_WIDTH), snap_down(core_top - SRAM_128[1], ROW_HEIGHT), "R0"),
+        "trunk": trunk,
+        "core_pins": (middle, middle - 0.960),
+        "ripple": (lane_east + 1.0, die_width - 1.0),
+        "ring": (20.0, die_height - 90.0),
+        "scan_lanes": [(x + 20.0, x + width - 2.0) for x in lanes],
+        "scan_top": (lane_east + 1.0, die_width - 18.0),
+        "straps": straps(lanes, trunk),
+        "summary": f"channels {CHANNEL} um, strip {die_height - height:.2f} um, "
+                   f"east column {die_width - lane_east:.2f} um",
+    }
+
+
+def trunk_pins(trunk):
+    """core_rst_n and core_clk west of the channel's M5 pair."""
+    clear = trunk[1] - trunk[0] - STRAP_INSET - STRAP_CLEARANCE
+    return trunk[0] + 2 * clear / 3, trunk[0] + clear / 3
+
+
+def row_lanes(width, channel):
+    return [index * width + (channel if index >= 4 else 0.0) for index in range(LANES)]
+
+
+def arrange_row(figures, channel, strip):
+    width = figures["lane_width"]
+    height = figures["lane_height"]
+    die_height = snap_up(height + strip, ROW_HEIGHT)
+    while 3 * die_height < LANES * width + channel + PLAN_EAST:
+        die_height += ROW_HEIGHT
+    die_width = 3 * die_height
+    core_top = die_height - TOP_MARGIN_Y
+    lanes = row_lanes(width, channel)
+    lane_east = lanes[-1] + width
+    trunk = (lanes[3] + width, lanes[4])
+    bank_y = sram_below(die_height, SRAM_64[1])
+    return {
+        "die_width": die_width,
+        "die_height": die_height,
+        "lanes": lanes,
+        "banks": [(x, bank_y, "MY") for x in lanes],
+        "history": (snap_down(die_width - SRAM_128[0], SITE_WIDTH), snap_down(core_top - SRAM_128[1], ROW_HEIGHT), "R0"),
+        "trunk": trunk,
+        "core_pins": trunk_pins(trunk),
+        "ripple": (lane_east + 1.0, die_width - 1.0),
+        "ring": (20.0, die_height - 90.0),
+        "scan_lanes": [(x + 20.0, x + width - 2.0) for x in lanes],
+        "scan_top": (lane_east + 1.0, die_width - 18.0),
+        "straps": straps(lanes, trunk),
+        "summary": f"lanes abutting but for a {channel:.2f} um trunk channel between lanes 3 and 4, "
+                   f"strip {die_height - height:.2f} um with {bank_y - height:.2f} um under the tap SRAMs, "
+                   f"east column {die_width - lane_east:.2f} um",
+    }
+
+
+def arrange_columns(figures, channel, strip):
+    width = figures["lane_width"]
+    height = figures["lane_height"]
+    die_height = snap_up(height + strip, ROW_HEIGHT)
+    die_width = 3 * die_height
+    spare = die_width - LANES * width - channel
+    west = snap_up(spare / 2, LANE_WIDTH_GRID)
+    east = spare - west
+    if min(west, east) < 2 * SRAM_64[0] + COLUMN_CHANNEL_MIN:
+        sys.exit(f"floorplan: SRAM columns of {west:.2f} and {east:.2f} um leave no channel between them")
+    lanes = [west + x for x in row_lanes(width, channel)]
+    lane_east = lanes[-1] + width
+    trunk = (lanes[3] + width, lanes[4])
+
+    # Two columns at each end, pins facing a channel between them, stacked from the south
+    columns = [
+        (0.0, "MY"),
+        (snap_down(west - SRAM_64[0], SITE_WIDTH), "R0"),
+        (snap_up(lane_east, SITE_WIDTH), "MY"),
+        (snap_down(die_width - SRAM_64[0], SITE_WIDTH), "R0"),
     ]
+    slots = []
+    bottom = sram_above(TOP_MARGIN_Y)
+    for _ in range(3):
+        slots.append(bottom)
+        bottom = sram_above(bottom + SRAM_64[1] + SRAM_GAP)
+    stack = [(0, 0), (0, 1), (1, 0), (1, 1), (2, 0), (2, 1), (2, 2), (3, 0)]
+    banks = [(columns[column][0], slots[slot], columns[column][1]) for column, slot in stack]
+    history_y = sram_below(die_height, SRAM_128[1])
+    if history_y < slots[1]:
+        sys.exit("floorplan: the history SRAM does not fit above tap SRAM 7")
+    east_channel = (columns[2][0] + SRAM_64[0] + MACRO_HALO + 0.5, columns[3][0] - MACRO_HALO - 0.5)
+    return {
+        "die_width": die_width,
+        "die_height": die_height,
+        "lanes": lanes,
+        "banks": banks,
+        "history": (columns[3][0], history_y, "R0"),
+        "trunk": trunk,
+        "core_pins": trunk_pins(trunk),
+        "ripple": east_channel,
+        "ring": (slots[1] + 1.0, history_y - 1.0),
+        "scan_lanes": [(x + 2.0, x + width - 2.0) for x in lanes],
+        "scan_top": east_channel,
+        "straps": straps(lanes, trunk),
+        "summary": f"lanes abutting but for a {channel:.2f} um trunk channel between lanes 3 and 4, "
+                   f"strip {die_height - height:.2f} um, SRAM columns {west:.2f} um west and {east:.2f} um east",
+    }
+
+
+def top_content(args, figures, plan):
+    top_synth = cell_area(args.top_stat)
+    top_flops = scan_flops(args.top_netlist)
+    top_scan = top_synth + top_flops * SCAN_FLOP_GROWTH
+    hold = HOLD_BUFFERS_PER_INPUT * (LANES * SRAM_64_INPUTS + SRAM_128_INPUTS) * HOLD_BUFFER_AREA
+    srams = LANES * SRAM_64[0] * SRAM_64[1] + SRAM_128[0] * SRAM_128[1]
+    available = plan["die_width"] * plan["die_height"] - LANES * figures["lane_width"] * figures["lane_height"]
+    content = {
+        "top_synth": top_synth,
+        "top_flops": top_flops,
+        "top_scan": top_scan,
+        "top_placed": top_scan * GROWTH + hold,
+        "hold_buffers": hold,
+        "srams": srams,
+        "top_available": available,
+    }
+    content["top_utilization"] = (content["top_placed"] + srams) / available
+    if content["top_utilization"] > TOP_UTILIZATION:
+        sys.exit(f"floorplan: top utilization {content['top_utilization']:.1%} over {TOP_UTILIZATION:.0%}")
+    return content
+
+
+def tcl_list(items):
+    return " ".join("{" + " ".join(f"{value:.3f}" if isinstance(value, float) else str(value) for value in item) + "}"
+                    for item in items)
+
+
+def top_files(figures, plan, content, folder):
+    area = plan["die_width"] * plan["die_height"]
+    notes = [
+        f"Die {plan['die_width']:.2f} x {plan['die_height']:.2f} um ({area:.0f} um2), lanes "
+        f"{figures['lane_width']:.3f} x {figures['lane_height']:.2f} um,",
+        f"{plan['summary']}.",
+        f"Top cells {content['top_placed']:.0f} um2 placed ({content['top_scan']:.0f} scan netlist at "
+        f"{GROWTH}x, {content['hold_buffers']:.0f} hold buffers), SRAMs {content['srams']:.0f} um2,",
+        f"{content['top_utilization']:.1%} of the {content['top_available']:.0f} um2 outside the lanes.",
+    ]
+    folder.mkdir(parents=True, exist_ok=True)
     (folder / "floorplan.mk").write_text(
         header("Jitter canceller outline", notes)
-        + f"\nexport DIE_AREA = 0 0 {figures['die_width']:.3f} {figures['die_height']:.3f}\n"
-        + f"export CORE_AREA = 0 {TOP_MARGIN_Y:.3f} {figures['die_width']:.3f} "
-        + f"{figures['die_height'] - TOP_MARGIN_Y:.3f}\n"
+        + f"\nexport DIE_AREA = 0 0 {plan['die_width']:.3f} {plan['die_height']:.3f}\n"
+        + f"export CORE_AREA = 0 {TOP_MARGIN_Y:.3f} {plan['die_width']:.3f} "
+        + f"{plan['die_height'] - TOP_MARGIN_Y:.3f}\n"
     )
+    pitch, offset = plan["straps"]
     (folder / "floorplan.tcl").write_text(
         header("Jitter canceller macros and pins", notes)
         + TOP_PLAN.format(
-            lane_width=figures["lane_width"],
-            lane_height=figures["lane_height"],
-            channel=CHANNEL,
-            die_width=figures["die_width"],
-            die_height=figures["die_height"],
-            core_top=figures["die_height"] - TOP_MARGIN_Y,
+            m5_pitch=pitch,
+            m5_from=offset - STRAP_CLEARANCE,
+            m5_to=offset + STRAP_PAIR + STRAP_CLEARANCE,
+            lanes=" ".join(f"{x:.3f}" for x in plan["lanes"]),
+            banks=tcl_list(plan["banks"]),
+            history=tcl_list([plan["history"]])[1:-1],
+            core_clk=plan["core_pins"][0],
+            core_rst_n=plan["core_pins"][1],
+            ripple_from=plan["ripple"][0],
+            ripple_to=plan["ripple"][1],
+            ring_from=plan["ring"][0],
+            ring_to=plan["ring"][1],
+            scan_lanes=tcl_list(plan["scan_lanes"]),
+            scan_from=plan["scan_top"][0],
+            scan_to=plan["scan_top"][1],
+            scan_en=(plan["trunk"][0] + plan["trunk"][1]) / 2,
         )
     )
 
@@ -207,66 +405,62 @@ set north_east [concat \\
   cfg_adapt [bus cfg_mu] [bus cfg_deadzone] [bus cfg_hyst] \\
   [bus stat_bin] [bus stat_swaps] [bus stat_repeats] [bus stat_drops] \\
   scan_en [bus scan_in] [bus scan_out]]
-set middle [expr {{$lane_width / 2}}]
-place_edge $north_west top 0.5 [expr {{$middle - 0.3}}]
-place_pin_at core_clk top M5 $middle
-place_edge $north_east top [expr {{$middle + 0.3}}] [expr {{$lane_width - 0.5}}]
+
+# Keep M3 pins east of the tap SRAM that the top places above the lane's
+# west end, which blocks M1 to M4, and put core_clk where the two groups
+# meet, so that each group gets the same pin pitch
+set north_from {north_from:.3f}
+set north_to [expr {{$lane_width - 0.5}}]
+set upper_from {upper_from:.3f}
+set pins [expr {{[llength $north_west] + [llength $north_east]}}]
+set split [expr {{$north_from + ($north_to - $north_from) * [llength $north_west] / $pins}}]
+place_edge $north_west top $north_from [expr {{$split - 0.3}}] $upper_from
+place_pin_at core_clk top M5 $split
+place_edge $north_east top [expr {{$split + 0.3}}] $north_to $upper_from
 """
 
 
 TOP_PLAN = """
-global lane_width lane_height channel die_width die_height core_top strap_bands
-set lane_width {lane_width:.3f}
-set lane_height {lane_height:.3f}
-set channel {channel:.3f}
-set die_width {die_width:.3f}
-set die_height {die_height:.3f}
-set core_top {core_top:.3f}
+global strap_bands
 
 # Supply straps (pitch, band to keep clear), as in pdn.tcl
-set strap_bands {{M5 {{6.696 5.376 6.088}} M6 {{10.800 1.250 2.000}}}}
+set strap_bands {{M5 {{{m5_pitch:.3f} {m5_from:.3f} {m5_to:.3f}}} M6 {{10.800 1.250 2.000}}}}
 
 source $::env(FLOW_SCRIPTS)/pins.tcl
 set block [ord::get_db_block]
 
-proc lane_x {{index}} {{
-  global lane_width channel
-  return [expr {{$index * ($lane_width + $channel)}}]
-}}
+# Lower-left corners (um) of the lanes, the tap SRAMs by lane and the history SRAM
+set lane_places {{{lanes}}}
+set bank_places {{{banks}}}
+set history_place {{{history}}}
 
-# Lanes in a row on the south edge, lane 0 at the west
-# The lanes reach the die edge below the core, which place_macro refuses,
-# so they are placed in the database.
-foreach inst [$block getInsts] {{
-  if {{[[$inst getMaster] getName] ne "canceller_lane"}} continue
-  regexp {{u_lane([0-7])$}} [$inst getName] -> index
-  $inst setOrient R0
-  $inst setLocation [expr {{round([lane_x $index] * 1000)}}] 0
+# Place a macro in the database
+# The lanes reach the die edge below the core and the SRAMs may reach
+# above the core's top row, which place_macro refuses. Each SRAM's y lies
+# on the M4 pitch, so that its pins stay on the tracks.
+proc place_fixed {{inst place}} {{
+  lassign $place x y orient
+  $inst setOrient $orient
+  $inst setLocation [expr {{round($x * 1000)}}] [expr {{round($y * 1000)}}]
   $inst setPlacementStatus FIRM
 }}
 
-# Each lane's tap bank SRAM at the west end of the strip above its lane
-# Mirrored, so that its pins face the bank controller east of it. Each
-# reaches above the core's top row, which place_macro refuses, to keep
-# the widest gap for the buses between the lanes and the SRAMs. Its pins
-# stay on the M4 tracks.
+# Place the lanes in a row on the south edge in R0, then the SRAMs
+set placed 0
 foreach inst [$block getInsts] {{
-  if {{[[$inst getMaster] getName] ne "fakeram_256x64"}} continue
-  regexp {{u_bank([0-7])\\.}} [$inst getName] -> index
-  set y [snap [snap [expr {{$die_height - [[$inst getMaster] getHeight] / 1000.0}}] 0.270 down] 0.048 up]
-  $inst setOrient MY
-  $inst setLocation [expr {{round([lane_x $index] * 1000)}}] [expr {{round($y * 1000)}}]
-  $inst setPlacementStatus FIRM
+  set master [[$inst getMaster] getName]
+  if {{$master eq "canceller_lane" && [regexp {{u_lane([0-7])$}} [$inst getName] -> index]}} {{
+    place_fixed $inst [list [lindex $lane_places $index] 0 R0]
+  }} elseif {{$master eq "fakeram_256x64" && [regexp {{u_bank([0-7])\\.}} [$inst getName] -> index]}} {{
+    place_fixed $inst [lindex $bank_places $index]
+  }} elseif {{$master eq "fakeram_256x128"}} {{
+    place_fixed $inst $history_place
+  }} else {{
+    continue
+  }}
+  incr placed
 }}
-
-# History SRAM in the north-east corner, pins facing west
-foreach inst [$block getInsts] {{
-  if {{[[$inst getMaster] getName] ne "fakeram_256x128"}} continue
-  set master [$inst getMaster]
-  set x [snap [expr {{$die_width - [$master getWidth] / 1000.0}}] 0.054 down]
-  set y [snap [expr {{$core_top - [$master getHeight] / 1000.0}}] 0.270 down]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
-}}
+puts "Floorplan: $placed macros placed"
 
 # South edge: every lane's ports over its own pins, on their layer and track
 foreach inst [$block getInsts] {{
@@ -283,33 +477,40 @@ foreach inst [$block getInsts] {{
 }}
 
 # Core clock and reset in the channel between lanes 3 and 4
-set trunk [expr {{[lane_x 4] - $channel / 2}}]
-place_pin_at core_clk bottom M5 $trunk
-place_pin_at core_rst_n bottom M5 [expr {{$trunk - 0.960}}]
+place_pin_at core_clk bottom M5 {core_clk:.3f}
+place_pin_at core_rst_n bottom M5 {core_rst_n:.3f}
 
 # Ripple bus at the east end of the south edge, beside the sensor
 set ripple [concat rs_rst_n [lrange [bus rs_data] 0 7] rs_clk [lrange [bus rs_data] 8 15]]
-place_edge $ripple bottom [expr {{[lane_x 8] - $channel + 1.0}}] [expr {{$die_width - 1.0}}]
+place_edge $ripple bottom {ripple_from:.3f} {ripple_to:.3f}
 
 # Register ring on the east edge, below the history SRAM
 set ring [concat ring_clk ring_rst_n ring_in_valid [bus ring_in_data] ring_out_valid [bus ring_out_data]]
-place_edge $ring right 20.0 [expr {{$die_height - 90.0}}]
+place_edge $ring right {ring_from:.3f} {ring_to:.3f}
 
-# Scan pins on the north edge, each lane's over the logic beside its SRAM
+# Scan pins on the north edge, each lane's five chains over the lane
+set scan_spans {{{scan_lanes}}}
 for {{set lane 0}} {{$lane < 8}} {{incr lane}} {{
   set names {{}}
   for {{set chain [expr {{5 * $lane}}]}} {{$chain < 5 * $lane + 5}} {{incr chain}} {{
     lappend names "scan_in\\[$chain\\]" "scan_out\\[$chain\\]"
   }}
-  place_edge $names top [expr {{[lane_x $lane] + 20.0}}] [expr {{[lane_x $lane] + $lane_width - 2.0}}]
+  place_edge $names top {{*}}[lindex $scan_spans $lane]
 }}
 set names {{}}
 for {{set chain 40}} {{$chain < 46}} {{incr chain}} {{
   lappend names "scan_in\\[$chain\\]" "scan_out\\[$chain\\]"
 }}
-place_edge $names top [expr {{[lane_x 8] - $channel + 1.0}}] [expr {{$die_width - 18.0}}]
-place_pin_at scan_en top M5 [expr {{[lane_x 4] - $channel / 2}}]
+place_edge $names top {scan_from:.3f} {scan_to:.3f}
+place_pin_at scan_en top M5 {scan_en:.3f}
 """
+
+
+ARRANGEMENTS = {
+    "built": lambda figures, args: arrange_built(figures),
+    "row": lambda figures, args: arrange_row(figures, args.trunk_channel, args.strip or PLAN_STRIP),
+    "columns": lambda figures, args: arrange_columns(figures, args.trunk_channel, args.strip or COLUMN_STRIP),
+}
 
 
 def main():
@@ -319,17 +520,33 @@ def main():
     parser.add_argument("--top-stat", help="Yosys statistics of the top")
     parser.add_argument("--top-netlist", help="synthesized top netlist")
     parser.add_argument("--flow", default="flow", help="folder of the level configurations")
+    parser.add_argument("--arrangement", choices=sorted(ARRANGEMENTS), default="built",
+                        help="built: channels after every lane; row: lanes abutting with the tap SRAMs "
+                             "above them; columns: lanes abutting with the SRAMs in columns at both ends")
+    parser.add_argument("--lane-outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="lane outline (um) in place of the derived one")
+    parser.add_argument("--trunk-channel", type=float, default=PLAN_TRUNK_CHANNEL,
+                        help="channel between lanes 3 and 4 (um), row and columns")
+    parser.add_argument("--strip", type=float, help="die height above the lanes (um), row and columns")
+    parser.add_argument("--lane-out", help="write only the lane's files, into this folder")
+    parser.add_argument("--top-out", help="write only the top's files, into this folder")
     args = parser.parse_args()
 
     figures = derive(args)
     print(f"floorplan: lane {figures['lane_width']:.3f} x {figures['lane_height']:.2f} um, "
           f"{figures['lane_utilization']:.1%} utilization")
-    print(f"floorplan: die {figures['die_width']:.2f} x {figures['die_height']:.2f} um, "
-          f"strip {figures['strip']:.2f} um, east column {figures['east']:.2f} um")
-    lane_files(figures, Path(args.flow) / "canceller_lane")
-    if args.top_stat:
-        print(f"floorplan: top {figures['top_utilization']:.1%} utilization outside the lanes")
-        top_files(figures, Path(args.flow) / "jitter_canceller")
+    plan = ARRANGEMENTS[args.arrangement](figures, args)
+    print(f"floorplan: {args.arrangement} die {plan['die_width']:.2f} x {plan['die_height']:.2f} um "
+          f"({plan['die_width'] * plan['die_height']:.0f} um2), {plan['summary']}")
+
+    # The tap SRAMs sit over the lanes' west ends only in the row arrangements
+    north_from = 0.5 if args.arrangement == "columns" else NORTH_PINS_FROM
+    if args.lane_out or not args.top_out:
+        lane_files(figures, Path(args.lane_out or Path(args.flow) / "canceller_lane"), north_from)
+    if args.top_stat and (args.top_out or not args.lane_out):
+        content = top_content(args, figures, plan)
+        print(f"floorplan: top {content['top_utilization']:.1%} utilization outside the lanes")
+        top_files(figures, plan, content, Path(args.top_out or Path(args.flow) / "jitter_canceller"))
 
 
 if __name__ == "__main__":

@@ -36,3 +36,8 @@ period_ns = 1.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the lane's placed content at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4990

@@ -98,3 +98,9 @@ max = 24
 [[goal]]
 figure = "bench_swap_pause_cycles"
 max = 10
+
+# Outline at RTL freeze: the top's placed cells and SRAMs at 52% utilization,
+# with each lane at its own 58% outline
+[[goal]]
+figure = "die_area_um2"
+max = 59600

@@ -5,14 +5,35 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Find the lane pitch and the trunk channel between lanes 3 and 4
+set block [ord::get_db_block]
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "canceller_lane"} {
+    lappend lanes [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set lanes [lsort -integer -index 0 $lanes]
+set core_x [[$block getCoreArea] xMin]
+set lane_pitch [expr {[lindex $lanes 1 0] - [lindex $lanes 0 0]}]
+set trunk_east [expr {[lindex $lanes 4 0] - $core_x}]
+
 # Rails and straps, M5 and M6 ending at the lanes and M7 to M9 crossing them
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 at an eighth of the lane pitch (53.568 um), so that one VDD and VSS
-# pair runs down every channel between the lanes, 3.2 um into it, east
-# of the core_clk and core_rst_n pins, and feeds the channel's rows.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 6.696 -offset 5.576
+
+# Run M5 at an eighth of the lane pitch, a VDD and VSS pair 1.12 um inside
+# the trunk channel's east side
+# The pair feeds the channel's pin rows and stays east of the core_clk
+# and core_rst_n pins. With a channel after every lane, every channel gets
+# a pair at the same place. scripts/floorplan.py keeps the pins off these
+# straps by the same rule.
+set m5_pitch [expr {$lane_pitch / 8}]
+set m5_offset [expr {($trunk_east - 1120) % $m5_pitch}]
+puts [format "Power grid: M5 pitch %.3f um, offset %.3f um" [expr {$m5_pitch / 1000.0}] [expr {$m5_offset / 1000.0}]]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$m5_pitch / 1000.0}] \
+  -offset [expr {$m5_offset / 1000.0}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.5 -pitch 10.8 -offset 4.0

@@ -1,9 +1,11 @@
 # Forwarded-clock leaf
 
-# Hang the code flops and both toggles on one leaf buffer of their own, a
-# sibling of the tree leaf that drives the falling toggle, so that code and
-# clock are launched from one clock net. The buffer sits just above the
-# flop rows that forwarded_clock_place.tcl fixed.
+# Hang the code flops and both toggles on one leaf buffer of their own,
+# driven straight from the lane_clk pin, so that code and clock are
+# launched from one clock net. The Liberty view of the lane can't credit
+# the clock path that the code and pi_fclk share, so that path is kept to
+# the pin's wire and this buffer. The ten flops then run ahead of the rest
+# of the lane_clk tree by about its depth, within the lane_clk skew limit.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set flops [list]
@@ -13,10 +15,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Find the parent net of the present leaf
+# Find the present leaf and the pin's net
 set old_net [[[$block findInst u_forwarded_clock.u_fall_toggle] findITerm CLK] getNet]
 set old_leaf [[$old_net getFirstOutput] getInst]
-set parent_net [[$old_leaf findITerm A] getNet]
+set parent_net [[$block findBTerm lane_clk] getNet]
 
 # Create the leaf buffer and its net
 set leaf [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] forwarded_clock_leaf]

@@ -46,13 +46,15 @@ proc place_pin_at {name edge layer position {over_block 0}} {
 }
 
 # Spread pins evenly between two positions on an edge, alternating two layers
-proc place_edge {names edge from to} {
+# Below upper_from the pins take the upper layer only, for an edge that a
+# macro of the next level covers on the lower one.
+proc place_edge {names edge from to {upper_from 0}} {
   set layers [expr {$edge in {bottom top} ? {M3 M5} : {M4 M6}}]
   set step [expr {($to - $from) / [llength $names]}]
   set index 0
   foreach name $names {
     set position [expr {$from + ($index + 0.5) * $step}]
-    set layer [lindex $layers [expr {$index % 2}]]
+    set layer [lindex $layers [expr {$position < $upper_from ? 1 : $index % 2}]]
     place_pin_at $name $edge $layer $position
     incr index
   }

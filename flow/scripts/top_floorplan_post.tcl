@@ -14,7 +14,7 @@ proc ::guide_unit {name pattern box} {
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
+    if {![[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
       $group addInst $inst
       incr members
     }
@@ -44,3 +44,54 @@ foreach bterm [$block getBTerms] {
   }
 }
 ::guide_unit ring_link u_ring.u_link.* [list [expr {$lane_east + $halo}] $ring_low [$die xMax] $ring_high]
+
+# Keep the ripple FIFO in the east column below the history SRAM
+# The window copies draw the delay line toward the middle of the strip,
+# and the FIFO's output register followed it, 130 um from the FIFO's
+# storage and read pointer (+3.5 ps at the tree, rtlfix). Held here, the
+# long wire falls on the path from the output register into the delay
+# line, which has a whole cycle and no logic.
+set history_bottom [$die yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set history_bottom [[$inst getBBox] yMin]
+  }
+}
+::guide_unit ripple_fifo u_fifo.* [list [expr {$lane_east + $halo}] [$die yMin] [$die xMax] [expr {$history_bottom - $halo}]]
+
+# Keep each tap bank controller over its own lane
+# Where the lane's tap SRAM sits in the strip above it, the controller is
+# held in the strip east of that SRAM, so that its buses to the SRAM and
+# the lane cross no other SRAM. Placed by timing alone, controller 7 spread
+# 100 um west over the SRAMs of lanes 6 and 7, where the strip overflowed
+# (top-outline-1). These guides and the next are taken only with
+# TOP_LOCAL_GUIDES set to 1.
+set local_guides [expr {[info exists ::env(TOP_LOCAL_GUIDES)] && $::env(TOP_LOCAL_GUIDES)}]
+for {set index 0} {$local_guides && $index < 8} {incr index} {
+  set lane [$block findInst u_lane$index]
+  set sram [$block findInst u_bank$index.u_sram.u_macro]
+  if {$lane eq "NULL" || $sram eq "NULL"} continue
+  set lane_box [$lane getBBox]
+  set sram_box [$sram getBBox]
+  if {[$sram_box xMin] >= [$lane_box xMin] && [$sram_box xMax] <= [$lane_box xMax] && [$sram_box yMin] >= [$lane_box yMax]} {
+    ::guide_unit bank$index u_bank$index.* \
+      [list [expr {[$sram_box xMax] + $halo}] [$lane_box yMax] [$lane_box xMax] [$die yMax]]
+  }
+}
+
+# Keep the history write and read registers beside the history SRAM's pins
+# Drawn toward the lanes, the 128-bit write word and read word each ran
+# from the middle of the strip back to the SRAM over the tap SRAMs of
+# lanes 5 to 7.
+set history [$block findInst u_history.u_sram.u_macro]
+if {$local_guides && $history ne "NULL"} {
+  set box [$history getBBox]
+  if {[$history getOrient] in {R0 MX}} {
+    set edge [list [expr {[$box xMin] - $halo - 6000}] [expr {[$box xMin] - $halo}]]
+  } else {
+    set edge [list [expr {[$box xMax] + $halo}] [expr {[$box xMax] + $halo + 6000}]]
+  }
+  lassign $edge from to
+  ::guide_unit history_write u_history.write_word* [list $from [$box yMin] $to [$box yMax]]
+  ::guide_unit history_read u_history.read_word* [list $from [$box yMin] $to [$box yMax]]
+}

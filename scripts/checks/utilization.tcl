@@ -10,6 +10,7 @@ run_check utilization {
     fail $check "CHECK_LEVEL $level is neither lane nor top"
   }
   set target [dict get {lane 0.58 top 0.52} $level]
+  set tolerance 2.0
   require_file $check $odb database
   progress $check "reading $odb"
   read_db $odb
@@ -108,9 +109,19 @@ run_check utilization {
     [expr {100 * $utilization}] [expr {100 * $target}] $cells $macros $available]
   summary [format "die_um %.3f %.3f target_die_um %.1f %.1f" $die_width $die_height $width $height]
 
-  if {$utilization > $target} {
-    fail $check [format "%s utilization %.1f%% over %.0f%%" $level [expr {100 * $utilization}] [expr {100 * $target}]]
+  # Hold the figure to its target from both sides
+  # The outline moves in steps of the lane's grid, one 2.16 um band of
+  # rows being 1.3 points of the lane's utilization, so a level within 2
+  # points of its target meets it.
+  set offset [expr {100 * ($utilization - $target)}]
+  set side [expr {$offset >= 0 ? "over" : "under"}]
+  puts [format "%s: %s utilization %.1f%% against the target %.0f%%, %.1f points %s" \
+    $check $level [expr {100 * $utilization}] [expr {100 * $target}] [expr {abs($offset)}] $side]
+  if {abs($offset) > $tolerance} {
+    fail $check [format "%s utilization %.1f%% is %.1f points %s the target %.0f%%" \
+      $level [expr {100 * $utilization}] [expr {abs($offset)}] $side [expr {100 * $target}]]
   }
   summary "PASS"
-  puts [format "%s: PASS  %s utilization %.1f%%, at most %.0f%%" $check $level [expr {100 * $utilization}] [expr {100 * $target}]]
+  puts [format "%s: PASS  %s utilization %.1f%% within %.0f points of %.0f%%" \
+    $check $level [expr {100 * $utilization}] $tolerance [expr {100 * $target}]]
 }

@@ -34,6 +34,18 @@ lane as drawn before the lane's last ECO (runs/top_signoff_4.rst).
 The top's figures come from top-route-6, built with the flow of commit
 de6f358, and from ECO runs of the script of commit 348ea7a; the lane's
 from lane-eco-3 (commit a916a88).
+Since then the limits hold die-area goals (lane at most 4,990 um2, top at
+most 59,600 um2). Of the 213 endpoints that failed setup at SS, 42 are in
+the register file and 171 are the history and window broadcasts into
+lanes 0 and 1; the register file now registers its decode a state ahead
+and each broadcast register has one copy per half-row, which gives every
+such path at least +137 ps at the tree (top-rtl-1, not routed yet). The
+lane is rebuilt at 49.680 x 97.200 um with its forwarded-clock leaf driven
+from the lane_clk pin and routed without violations (lane-route-8), but
+the delivered lane and the top are still those of top-route-6 and
+lane-eco-3: the top's floorplan is not yet regenerated for the new lane,
+because every attempt at the 59,600 um2 goal so far overflowed at global
+route (runs/closure_1.rst, runs/closure_1.rst).
 The RTL is frozen at commit fc11c3c: after it, every RTL change cites a
 report, a review row or a failing test. Each figure comes from the run
 named beside it (see [runs/](runs/README.rst)).
@@ -51,7 +63,7 @@ named beside it (see [runs/](runs/README.rst)).
 | Lane core_clk latency, port skew | 600 ps, 50 ps | 230 ps mean, 10.1 ps (SS) | lane-signoff-9 |
 | Lane power at the workload | | 8.09 mW (TT) | lane-signoff-9 |
 | Lane DRC, LVS, routing | clean | clean | lane-signoff-9 |
-| Utilization | lane 58%, top 52% | lane 56.6%, top 39.7% after the tree and repair | checks-6 |
+| Utilization | lane 58%, top 52% | lane 56.6%; top 39.7%, a miss by 12.3 points, after the tree and repair | checks-6 |
 | SLVT share | at most 25% | lane 0.2%, top 0% | checks-6 |
 | Top core_clk skew and insertion, top and lanes, routed | 100 ps, 600 ps | 50.8 ps and 511.8 ps at SS, 44.3 ps and 323.5 ps at FF; lane_clk 7.9 ps (SS) | checks-6 |
 | Top clock slew at TT | 60 ps | 58.0 ps | top-signoff-3 |
