@@ -571,3 +571,14 @@ area without fill, taps or macros.
      -
      -
      - closure_1.rst
+   * - top-eco-7
+     - jitter_canceller
+     - detailed route of eco1's repaired database with clock nets of non-default rule and nets split inside a pin taken off: 0 violations after 11 passes, 2 h 40 min at 5 threads; timing not extracted
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - top_eco_7.rst

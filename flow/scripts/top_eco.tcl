@@ -183,7 +183,9 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # Find the nets that the ECO changed: new pins, moved or resized cells
-# A Vt swap in place keeps every pin shape, so its nets keep their wires.
+# A Vt swap in place keeps every pin shape, so the script leaves its nets
+# alone. The incremental global route takes their wires off all the same
+# (459 nets in top-eco-6), and detailed route routes them again.
 set nets {}
 set pins_after [::net_pins]
 dict for {name names} $pins_after {
@@ -225,6 +227,86 @@ foreach net $nets {
 }
 global_route -end_incremental -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Take the clock nets with a non-default rule off too, keeping their guides
+# A new router session reads the base's wires of these nets as breaking
+# their own spacing on M1 and M2 (207 violations on 80 of the 111 nets in
+# top-eco-7a), though the base's route ended clean. The first three passes
+# of an incremental route never rip up a net that still has wires, so
+# these violations stayed through them.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr ndr_nets
+  }
+}
+
+# Take off the wires that end on a GCell line inside one of their pins
+# The base's router split such a wire where its tile ended, and a new
+# session's tile with that edge finds the wire's end on the pin but no
+# access point of the pin inside the tile: the route stops with DRT-1231
+# (u_bank4.rdata_high[36] D in top-eco-5 and top-eco-6, 10 nets in all).
+set grid [$block getGCellGrid]
+set lines_x [$grid getGridX]
+set lines_y [$grid getGridY]
+proc ::on_line {lines value} {
+  return [expr {[lsearch -sorted -integer $lines $value] >= 0}]
+}
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        lappend pins [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set layer ""
+  set split 0
+  while {!$split && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+      set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set bottom [[$via getBottomLayer] getName]
+      set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      foreach pin $pins {
+        lassign $pin pin_layer x0 y0 x1 y1
+        if {$pin_layer eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 &&
+            (($x > $x0 && $x < $x1 && [::on_line $lines_x $x]) ||
+             ($y > $y0 && $y < $y1 && [::on_line $lines_y $y]))} {
+          set split 1
+          break
+        }
+      }
+    }
+  }
+  if {$split} {
+    lappend split_nets [$net getName]
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: $ndr_nets clock nets with a non-default rule and [llength $split_nets] nets split inside a pin taken off: $split_nets"
+
+# Count the nets that detailed route routes again
+set open 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open
+  }
+}
+puts "ECO: $open nets to route, abutting pin pairs included"
 estimate_parasitics -global_routing
 ::eco_report "after global route"
 # Keep the repaired database, so that a failed route can start again here
