@@ -75,7 +75,7 @@ named beside it (see [runs/](runs/README.rst)).
 | Top DRC, LVS | clean | DRC deck 0 violations on 135 of 675 windows; both fail on the lane cell, which the GDS holds as drawn before the lane's last ECO | top-signoff-3 |
 | Top power at the workload | | 113.4 mW (TT) | top-signoff-3 |
 | Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46; control outputs known: lane 8 of 8, top 18 of 18 (on the top-eco-3 build; not run again on top-route-6) | netsim-2 |
-| CI on a fresh clone | 180 min | 16 min 52 s (commit 348ea7a, beside the own checks and an LVS run) | |
+| CI on a fresh clone | 180 min | 16 min 3 s (commit 24885d8, beside outline runs on the same machine) | |
 
 Open items are listed in signoff/pending with their figures:
 
@@ -124,8 +124,8 @@ lock,design,bench,coverage,mutants` on both levels; the lane's flow through
 placement with its constraint, macro and supply checks; the floorplan and
 scan check on the placed lane and the tests that show each check failing
 on a bad input; the top's synthesis; and `signoff run --early` on both
-levels. On a fresh clone of commit 348ea7a with an empty HOME it took 16 min
-52 s of wall time, beside the project's own checks and an LVS run on the
+levels. On a fresh clone of commit 24885d8 with an empty HOME it took 16 min
+3 s of wall time, beside outline runs on the
 same machine.
 
 ## Layout of the repository
