@@ -814,25 +814,138 @@ Outline
 The SRAMs are placed upright only (R0, R180, MX or MY), never turned by
 90 degrees, because the kit's fins and gates run one way. An upright
 fakeram_256x64 is 16.72 um wide and 42.0 um tall with its pins on the
-west edge (M4). Its height sets the strip above the lanes, which is
-45.36 um tall: the SRAM row flush with the north edge, its halo, and a band
-of rows along the lanes' north edges for the clock spine and the
-repeaters of the east-west buses. The east column is 22.90 um wide, the
-16.72 um history SRAM with its halo. With eight lanes of width w and
-height h, a 4.32 um channel after each lane and a 3:1 outline::
+west edge (M4), and it blocks M1 to M4. A lane blocks M1 to M6, so over
+the lanes the top has only M7, which runs north and south. Every wire
+that runs east or west must therefore pass through the strip above the
+lanes, and over a tap SRAM only on M6 or in the band of rows below it.
 
-   W = 8w + 8 × 4.32 + 22.90
-   H = h + 45.36
-   W = 3H
-   w × h = lane outline for 57.8% at 1.15 growth
+The die as built (top-route-6) holds lanes of 49.248 × 103.68 um with a
+4.32 um channel after each lane, a 45.36 um strip and a 22.90 um east
+column. It is 447.12 × 149.04 um (66,639 um²) with the top at 39.3%.
 
-The generator solves this on the 0.27 um rows and 0.054 um sites and
-gives a lane of 49.248 × 103.68 um and a die of 447.12 × 149.04 um
-(66,639 um²). The top's available area is 66,639 - 8 × 5,106 = 25,791 um²,
-so the top sits near 39%, well under its ceiling. A top at 52% would need
-a strip about 29 um tall, which a 42 um SRAM does not fit. The SRAM
-height, not the top's logic, sets that area. At placement (before the
-tree) the lane reads 50.2% and the top 38.0%.
+Smallest outline
+^^^^^^^^^^^^^^^^
+
+The outline goal is 59,600 um², the top's placed content (about 3,100
+um² of cells and 7,022 um² of SRAM) at 52% with each lane at its own
+4,990 um² goal. The lane is now 49.68 × 97.20 um. You find the smallest
+3:1 die that holds the eight lanes abutting on the south edge, a tap
+SRAM upright above the west end of each lane, and the 256x128 with the
+ripple receiver in an east column, as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+   * - eight lanes, abutting
+     - 8 × 49.68 = 397.44
+     - 97.20
+   * - trunk channel between lanes 3 and 4: core_clk and core_rst_n
+       pins, the BUFx24 pin buffer (1.62) with its two end caps, the M5
+       supply pair 1.12 in from its east side, on the lanes' 0.432 grid
+     - 2.16
+     -
+   * - east column: history SRAM and its pin channel
+     - 16.72 + 2.58 = 19.30
+     -
+   * - tap SRAM above its lane, its top at the die edge
+     -
+     - 42.00
+   * - band between the lanes and the tap SRAMs
+     -
+     - b
+
+The width needs W ≥ 418.90 um, so H = W / 3 ≥ 139.63 um, which the
+0.27 um rows round to 139.86 um. The height needs H ≥ 139.20 + b. The
+smallest die is therefore 419.58 × 139.86 um (58,682 um²) with a band of
+0.58 um, and every further row costs about 230 um². The goal allows
+H ≤ 140.94 um, so the band can be at most 1.63 um. The band carries
+about 47 east-west tracks per um of height after the router's reserve
+(M2, M4 and M6), and the M6 over one tap SRAM about 520.
+
+Attempts at the goal
+^^^^^^^^^^^^^^^^^^^^
+
+Three arrangements were tried and judged at global route (run
+top-outline-1, runs/top_outline_1.rst). You write an attempt's files
+with scripts/floorplan.py ``--arrangement row`` or ``columns``,
+``--strip`` and ``--top-out``, and pass them to the flow with DIE_AREA,
+CORE_AREA and FOOTPRINT_TCL on the make command line. The power grid
+and the channel rows follow the placed lanes.
+
+Attempt 1 keeps today's 45.36 um strip with abutting lanes. Attempt 3 cuts
+the band below the tap SRAMs to 1.10 um (strip 43.20 um). Both place the
+SRAMs as follows (widths in um, not to scale)::
+
+   +---+------+---+------+---+------+---+------+--+---+------+---+------+---+------+---+------+------+
+   |T0 |      |T1 |      |T2 |      |T3 |      |  |T4 |      |T5 |      |T6 |      |T7 |      |      |
+   |   |      |   |      |   |      |   |      |  |   |      |   |      |   |      |   |      |  H   |
+   +---+------+---+------+---+------+---+------+  +---+------+---+------+---+------+---+------+      |
+   |  lane 0  |  lane 1  |  lane 2  |  lane 3  |c |  lane 4  |  lane 5  |  lane 6  |  lane 7  +------+
+   |  49.68   |          |          |          |  |          |          |          |          |  rs  |
+   +----------+----------+----------+----------+--+----------+----------+----------+----------+------+
+   T: tap SRAM, 16.72 x 42, MY; H: history SRAM; c: 2.16 trunk channel
+
+Attempt 2 moves all nine SRAMs into two pairs of columns at the ends of
+the row, with lanes of 40.176 × 123.12 um and a 17.82 um strip::
+
+   +------+---+------+---------------------------------------+--+-------------------+------+---+------+
+   |      |   |      | strip, 17.82                             |  |                   |      |   |  H   |
+   |      |   |      +---------+---------+---------+---------+  +---------+---------+  T6  |   |      |
+   |  T1  | c |  T3  | lane 0  | lane 1  | lane 2  | lane 3  |c | lane 4   ...  7   |  T5  | c +------+
+   |  T0  |   |  T2  | 40.176  |         |         |         |  |                   |  T4  |   |  T7  |
+   +------+---+------+---------+---------+---------+---------+--+-------------------+------+---+------+
+   T: tap SRAMs stacked from the south, pins facing the logic channel c between the columns
+
+None of them routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Die (um)
+     - Area (um²)
+     - Top utilization
+     - Global route overflow
+     - Setup WNS at global route (ps)
+   * - 1, abutting lanes, 45.36 um strip
+     - 427.68 × 142.56
+     - 60,970
+     - 45.9%
+     - 12,693
+     - -192.8
+   * - 2, SRAM columns at both ends
+     - 422.82 × 140.94
+     - 59,592
+     - 52.2%
+     - 377,680
+     - -870.3
+   * - 3, 43.20 um strip
+     - 421.20 × 140.40
+     - 59,136
+     - 50.0%
+     - 77,801
+     - -482.4
+
+The cause is the east-west traffic over the tap SRAMs of lanes 5 and 6.
+The broadcast registers, split by half-row, sit near the middle of the
+strip, so the 128-bit read word runs from the history SRAM in the east
+column to the middle and the copy for lanes 4 to 7 runs back east. About
+700 nets cross each of those SRAMs, against about 490 before the split,
+while the SRAM and a band of 1.10 to 3.26 um offer about 560 to 660
+tracks. In attempt 2 no SRAM blocks the strip, but 840 to 1,040 nets
+cross each cut of a 17.82 um strip, whose three east-west layers hold
+about 1,100 tracks before the cells take their share.
+
+Guides that hold each bank controller beside its SRAM do not lower the
+count, and the same arrangement with the largest band that the goal
+allows (1.63 um) left 71,939 over. Strips of 48.60 um and 49.68 um
+(63,773 and 64,721 um²) left 37 and 17 gcells over SRAM 6. The die_area
+goal therefore stays a listed miss. Until an arrangement routes at zero
+overflow, the row of abutting lanes with the trunk channel and a strip
+of about 50 um is the smallest known outline.
 
 Placement
 ~~~~~~~~~

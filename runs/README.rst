@@ -566,11 +566,11 @@ area without fill, taps or macros.
      - -192.8 (ol1)
      -
      -
-     - 12,693 (ol1), 377,680 (ol2)
+     - 12,693 (ol1), 377,680 (ol2), 77,801 (ol3)
      -
      -
      -
-     - closure_1.rst
+     - top_outline_1.rst
    * - top-eco-7
      - jitter_canceller
      - detailed route of eco1's repaired database with clock nets of non-default rule and nets split inside a pin taken off: 0 violations after 11 passes, 2 h 40 min at 5 threads; timing not extracted

@@ -170,8 +170,9 @@ Top outline attempts (top-outline-1)
 ------------------------------------
 
 The three attempts were placed, clocked and globally routed with the
-lane's placed abstract (variant n49, whose north pins all lie east of
-18.3 um) and the RTL of top-rtl-1. Figures from the global route logs:
+abstract of the lane's clock tree stage (variant n49, whose north pins all
+lie east of 18.3 um) and the RTL of top-rtl-1. runs/top_outline_1.rst
+gives each attempt's derivation, maps and figures; the main ones:
 
 .. list-table::
    :header-rows: 1
@@ -191,12 +192,14 @@ lane's placed abstract (variant n49, whose north pins all lie east of
    * - ol3, as ol1 with one row under the tap SRAMs, strip 43.2 um
      - 421.20 x 140.40
      - 59,136
-     - stopped in the 14th extra iteration, still overflowing
+     - 77,801 (judged at global route with congestion allowed); setup -482.4 ps
 
 In ol1 the overflow lies in the bottom rows of the strip above the lanes
 on M2 and M4, where the lanes' north pins arrive, and on M6 over the
-whole strip, the only horizontal layer over the SRAMs. None of the three
-routes, so the top keeps the die of top-route-6 (447.12 x 149.04 um,
+whole strip, the only horizontal layer over the SRAMs. Two further row runs with taller strips
+came closest: 48.60 um (437.40 x 145.80 um, 63,773 um2) left 37 gcells
+over and 49.68 um (440.64 x 146.88 um, 64,721 um2) left 17. None of the
+three attempts routes, so the top keeps the die of top-route-6 (447.12 x 149.04 um,
 66,639 um2) and its goal stays a listed miss. ol1 and ol3 have not been
 tried with the lane of lane-fp-2, whose M5 pins spread over the whole
 edge again; that and a strip between 45 and 50 um are the next runs.

@@ -61,10 +61,11 @@ foreach inst [$block getInsts] {
 
 # Keep each tap bank controller over its own lane
 # Where the lane's tap SRAM sits in the strip above it, the controller is
-# held in the strip east of that SRAM, so that its buses to the SRAM and
-# the lane cross no other SRAM. Placed by timing alone, controller 7 spread
-# 100 um west over the SRAMs of lanes 6 and 7, where the strip overflowed
-# (top-outline-1). These guides and the next are taken only with
+# held in an 8 um column beside that SRAM's pins, so that its buses to the
+# SRAM and the lane cross no other SRAM. A guide keeps every other cell out
+# of its box, so the box stays small. Placed by timing alone, controller 7
+# spread 100 um west over the SRAMs of lanes 6 and 7, where the strip
+# overflowed (top-outline-1). These guides are taken only with
 # TOP_LOCAL_GUIDES set to 1.
 set local_guides [expr {[info exists ::env(TOP_LOCAL_GUIDES)] && $::env(TOP_LOCAL_GUIDES)}]
 for {set index 0} {$local_guides && $index < 8} {incr index} {
@@ -75,23 +76,6 @@ for {set index 0} {$local_guides && $index < 8} {incr index} {
   set sram_box [$sram getBBox]
   if {[$sram_box xMin] >= [$lane_box xMin] && [$sram_box xMax] <= [$lane_box xMax] && [$sram_box yMin] >= [$lane_box yMax]} {
     ::guide_unit bank$index u_bank$index.* \
-      [list [expr {[$sram_box xMax] + $halo}] [$lane_box yMax] [$lane_box xMax] [$die yMax]]
+      [list [expr {[$sram_box xMax] + $halo}] [$lane_box yMax] [expr {[$sram_box xMax] + $halo + 8000}] [$die yMax]]
   }
-}
-
-# Keep the history write and read registers beside the history SRAM's pins
-# Drawn toward the lanes, the 128-bit write word and read word each ran
-# from the middle of the strip back to the SRAM over the tap SRAMs of
-# lanes 5 to 7.
-set history [$block findInst u_history.u_sram.u_macro]
-if {$local_guides && $history ne "NULL"} {
-  set box [$history getBBox]
-  if {[$history getOrient] in {R0 MX}} {
-    set edge [list [expr {[$box xMin] - $halo - 6000}] [expr {[$box xMin] - $halo}]]
-  } else {
-    set edge [list [expr {[$box xMax] + $halo}] [expr {[$box xMax] + $halo + 6000}]]
-  }
-  lassign $edge from to
-  ::guide_unit history_write u_history.write_word* [list $from [$box yMin] $to [$box yMax]]
-  ::guide_unit history_read u_history.read_word* [list $from [$box yMin] $to [$box yMax]]
 }

@@ -68,9 +68,11 @@ if {$trunk eq {}} {
 }
 lassign $trunk trunk_from trunk_to
 
-# Give a trunk channel without rows its own, up to the lanes' north edge
-# The macro halo leaves no row in a channel narrower than twice the halo
-# plus the pin buffer and its end caps. Rows over the whole height give the
+# Rebuild the trunk channel's rows where they cannot hold the pin buffer
+# The macro halo leaves no row, or one too short for the BUFx24 pin buffer
+# and its two end caps, in a channel narrower than twice the halo plus
+# those cells (3.888 um channels leave 1.728 um). Rows across the whole
+# channel, up to the lanes' north edge, then replace them and give the
 # tree builder's root and delay buffers a place along the trunk: with pin
 # rows alone, legalization moved the register tree's root 186 um into the
 # east column (latest leaf 590 ps against 377). A lane has no pins on its
@@ -83,19 +85,37 @@ foreach row [$block getRows] {
     dict set templates [$box yMin] $row
   }
 }
-set in_trunk 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $keep && [$box xMin] >= $trunk_from && [$box xMax] <= $trunk_to} {
-    incr in_trunk
-  }
-}
 set caps {}
 foreach inst [$block getInsts] {
   if {[string match PHY_EDGE_ROW_* [$inst getName]]} {
     set side [expr {[string match *_Left_* [$inst getName]] ? "Left" : "Right"}]
     dict set caps [[$inst getBBox] yMin] $side $inst
   }
+}
+set cap_width [[[lindex [dict values [lindex [dict values $caps] 0]] 0] getMaster] getWidth]
+set needed [expr {[[[ord::get_db] findMaster BUFx24_ASAP7_75t_L] getWidth] + 2 * $cap_width}]
+set in_trunk 0
+set short {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keep && [$box xMin] >= $trunk_from && [$box xMax] <= $trunk_to} {
+    incr in_trunk
+    if {[$box dx] < $needed} {
+      lappend short $row
+    }
+  }
+}
+if {[llength $short]} {
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![[$inst getMaster] isBlock] && [$box xMin] >= $trunk_from && [$box xMax] <= $trunk_to && [$box yMax] <= $keep} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach row $short {
+    odb::dbRow_destroy $row
+  }
+  set in_trunk 0
 }
 set added 0
 if {$in_trunk == 0} {
