@@ -107,8 +107,12 @@ top-final:
 	$(TOP) finish
 
 # Outlines and pin scripts from the synthesized netlists
+# The top's strip is the lowest that routed without overflow (top-row-1):
+# 50.76 um left one GCell over at global route.
+TOP_ARRANGEMENT ?= row
+TOP_STRIP ?= 51.84
 floorplan-files:
-	python3 scripts/floorplan.py \
+	python3 scripts/floorplan.py --arrangement $(TOP_ARRANGEMENT) --strip $(TOP_STRIP) \
 	  --lane-stat $(LANE_REPORTS)/synth_stat.txt --lane-netlist $(LANE_RESULTS)/1_2_yosys.v \
 	  $(if $(wildcard $(TOP_REPORTS)/synth_stat.txt),--top-stat $(TOP_REPORTS)/synth_stat.txt --top-netlist $(TOP_RESULTS)/1_2_yosys.v)
 

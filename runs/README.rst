@@ -582,3 +582,14 @@ area without fill, taps or macros.
      -
      -
      - top_eco_7.rst
+   * - top-row-1
+     - jitter_canceller
+     - global route of the row arrangement with strips of 50.76 um (1 GCell over after 50 iterations) and 51.84 um (0), the latter now the committed floorplan
+     - +20 or more (no path under the repair's margin)
+     -
+     -
+     - 1 (r5076), 0 (r5184)
+     -
+     -
+     -
+     - top_row_1.rst

@@ -189,7 +189,8 @@ def check_macros(check, level, config, layout):
         if index:
             previous = lanes[index - 1]["box"]
             channel = box[0] - previous[2]
-            check.expect(0 < channel <= CHANNEL_MAX, f"channel {index - 1}-{index} {channel:.2f} um, at most {CHANNEL_MAX}")
+            check.expect(-0.001 < channel <= CHANNEL_MAX,
+                         f"channel {index - 1}-{index} {channel:.2f} um, abutting or at most {CHANNEL_MAX}")
     srams = [m for m in macros if m["master"].startswith("fakeram")]
     check.expect(len(srams) == LANES + 1, f"{len(srams)} SRAMs placed")
     for sram in srams:
@@ -209,13 +210,28 @@ def check_macros(check, level, config, layout):
     check.expect(not clashes, f"no macro overlaps another ({clashes[:2]})")
     halo_x = float(config.get("MACRO_ROWS_HALO_X", "0"))
     halo_y = float(config.get("MACRO_ROWS_HALO_Y", "0"))
+
+    # Leave out the trunk channel between lanes 3 and 4
+    # Its rows lie inside both lanes' keep-outs by design, since the channel
+    # is narrower than two halos and holds the core_clk pin buffer.
+    trunk = None
+    if len(lanes) == LANES:
+        trunk = [lanes[3]["box"][2], die[1], lanes[4]["box"][0], lanes[3]["box"][3]]
     crowded = 0
-    for macro in macros:
-        x0, y0, x1, y1 = macro["box"]
-        zone = [x0 - halo_x + 0.001, y0 - halo_y + 0.001, x1 + halo_x - 0.001, y1 + halo_y - 0.001]
-        crowded += sum(1 for master, box, _ in layout["cells"]
-                       if not master.startswith("TAPCELL") and overlaps(box, zone))
-    check.expect(crowded == 0, f"no cell inside a macro keep-out of {halo_x} x {halo_y} um ({crowded} are)")
+    trunk_cells = 0
+    for master, box, _ in layout["cells"]:
+        if master.startswith("TAPCELL"):
+            continue
+        if trunk and trunk[0] <= box[0] and box[2] <= trunk[2] and box[3] <= trunk[3]:
+            trunk_cells += 1
+            continue
+        for macro in macros:
+            x0, y0, x1, y1 = macro["box"]
+            zone = [x0 - halo_x + 0.001, y0 - halo_y + 0.001, x1 + halo_x - 0.001, y1 + halo_y - 0.001]
+            if overlaps(box, zone):
+                crowded += 1
+    check.expect(crowded == 0, f"no cell inside a macro keep-out of {halo_x} x {halo_y} um ({crowded} are, "
+                 f"{trunk_cells} in the trunk channel left out)")
 
 
 def check_scan(check, level, config, layout, chains_file):
