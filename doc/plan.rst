@@ -819,9 +819,10 @@ the lanes the top has only M7, which runs north and south. Every wire
 that runs east or west must therefore pass through the strip above the
 lanes, and over a tap SRAM only on M6 or in the band of rows below it.
 
-The die as built (top-route-6) holds lanes of 49.248 × 103.68 um with a
-4.32 um channel after each lane, a 45.36 um strip and a 22.90 um east
-column. It is 447.12 × 149.04 um (66,639 um²) with the top at 39.3%.
+The die of top-route-6 held lanes of 49.248 × 103.68 um with a 4.32 um
+channel after each lane, a 45.36 um strip and a 22.90 um east column. It
+was 447.12 × 149.04 um (66,639 um²) with the top at 39.3%. The die now
+holds the 49.68 × 97.20 um lane in the row described below.
 
 Smallest outline
 ^^^^^^^^^^^^^^^^
@@ -943,9 +944,17 @@ Guides that hold each bank controller beside its SRAM do not lower the
 count, and the same arrangement with the largest band that the goal
 allows (1.63 um) left 71,939 over. Strips of 48.60 um and 49.68 um
 (63,773 and 64,721 um²) left 37 and 17 gcells over SRAM 6. The die_area
-goal therefore stays a listed miss. Until an arrangement routes at zero
-overflow, the row of abutting lanes with the trunk channel and a strip
-of about 50 um is the smallest known outline.
+goal therefore stays a listed miss.
+
+The flow's own global route, with its repair, then took the same row at
+two taller strips (top-row-1, runs/top_row_1.rst). A 50.76 um strip
+(443.88 × 147.96 um, 65,676 um²) left one GCell over on M2 under tap
+SRAM 5 after 50 iterations, and a 51.84 um strip routed without
+overflow. The die is therefore 447.12 × 149.04 um (66,639 um²), the
+same outline as before with the lanes abutting, the 2.16 um trunk
+channel and a 47.52 um east column, and the top is at 36.1% after
+placement. You write its files with ``make floorplan-files``, which
+passes ``--arrangement row --strip 51.84``.
 
 Placement
 ~~~~~~~~~
@@ -957,12 +966,13 @@ Placement
      - Place (lower-left corner, um)
      - Orientation
    * - lane N
-     - (50.2N, 0), touching the south edge
+     - (49.68N, 0) for lanes 0 to 3 and (49.68N + 2.16, 0) for lanes 4 to
+       7, touching the south edge
      - R0
    * - tap-bank SRAM N
-     - (50.2N + 27.48, 98.8), flush with the north edge, its east halo
-       on the east edge of lane N
-     - R0
+     - (x of lane N, 106.944), flush with the north edge, above the west
+       end of lane N with its pins facing east
+     - MY
    * - tap-bank controller N
      - strip, west of SRAM N, above the west half of lane N
      -
@@ -983,11 +993,11 @@ Placement
      - strip, above lanes 6 and 7
      -
    * - history SRAM
-     - (403.6, 56.8), flush with the north edge of the east column
-     - MX
+     - (430.38, 64.53), flush with the north edge of the east column
+     - R0
    * - history collector, write and output registers
-     - the rows between SRAM 7 and the history SRAM (x = 397.6 to 401.6)
-       and the strip above lane 7
+     - the east column west of the history SRAM's pins (x = 399.6 to
+       430.4) and the strip above lane 7
      -
    * - ripple receiver and FIFO
      - east column, south end, beside the rs pins
