@@ -1,12 +1,12 @@
 # Forwarded-clock cells beside the front-end pins
 
-# Place the code and clock output cells in the bottom rows of the south-east
-# corner, each group in the order of its pins, and fix them there. Code and
-# clock then see the same short wires, which the +-40 ps front-end window
-# needs.
+# Give each output one row of its own in the south-east corner, its cells
+# abutting from west to east in signal order (tie or rising toggle, flop,
+# XOR, buffer) and east-aligned, and fix them there. Every code bit and
+# pi_fclk then see the same flop-to-XOR and XOR-to-buffer wires; only the
+# buffer-to-pin wire differs, and the bottom row takes the westmost pin so
+# that those wires come out within a micron of each other.
 set block [ord::get_db_block]
-set site_width 54
-set row_height 270
 
 # Find the rows and the east end of the free sites
 set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]]
@@ -26,6 +26,31 @@ if {$edge_x > 0} {
   set east_end $edge_x
 }
 
+# Drive the clock XOR from the falling toggle on input A
+# pi_fclk rises through whichever XOR arc the toggle state selects, and the
+# two arcs from A lie closer together than those from B, as the code bits'
+# own arcs from A do.
+set clock_xor [$block findInst u_forwarded_clock.u_clock_xor]
+set pin_a [$clock_xor findITerm A]
+set pin_b [$clock_xor findITerm B]
+set fall_net [[[$block findInst u_forwarded_clock.u_fall_toggle] findITerm QN] getNet]
+if {[$pin_b getNet] eq $fall_net} {
+  set rise_net [$pin_a getNet]
+  set objects [list $clock_xor $rise_net $fall_net]
+  set kept [lmap object $objects {$object isDoNotTouch}]
+  foreach object $objects {
+    $object setDoNotTouch 0
+  }
+  $pin_a disconnect
+  $pin_b disconnect
+  $pin_a connect $fall_net
+  $pin_b connect $rise_net
+  foreach object $objects flag $kept {
+    $object setDoNotTouch $flag
+  }
+  puts "forwarded clock: [$fall_net getName] moved to [$clock_xor getName]/A"
+}
+
 # Order the outputs by their pins from west to east
 set outputs [list]
 foreach bterm [$block getBTerms] {
@@ -38,33 +63,18 @@ foreach bterm [$block getBTerms] {
 }
 set outputs [lsort -real -index 0 $outputs]
 
-# Group the cells of each output by row
-set buffer_row [list]
-set xor_row [list]
-set flop_rows [list [list] [list]]
-set index 0
+# List each output's cells from west to east
+set placement [list]
 foreach output $outputs {
   set bit [lindex $output 1]
   if {$bit eq "clock"} {
-    lappend buffer_row u_forwarded_clock.u_clock_buffer
-    lappend xor_row u_forwarded_clock.u_clock_xor
-    lset flop_rows 0 [linsert [lindex $flop_rows 0] end u_forwarded_clock.u_fall_toggle]
-    lset flop_rows 1 [linsert [lindex $flop_rows 1] end u_forwarded_clock.u_rise_toggle]
+    lappend placement [list u_forwarded_clock.u_rise_toggle u_forwarded_clock.u_fall_toggle \
+      u_forwarded_clock.u_clock_xor u_forwarded_clock.u_clock_buffer]
   } else {
-    lappend buffer_row u_forwarded_clock.u_code_buffer_$bit
-    lappend xor_row u_forwarded_clock.u_code_xor_$bit
-    set half [expr {$index < 4 ? 0 : 1}]
-    lset flop_rows $half [linsert [lindex $flop_rows $half] end u_forwarded_clock.u_code_flop_$bit]
-    incr index
+    lappend placement [list u_forwarded_clock.u_code_tie_$bit u_forwarded_clock.u_code_flop_$bit \
+      u_forwarded_clock.u_code_xor_$bit u_forwarded_clock.u_code_buffer_$bit]
   }
 }
-set tie_row [list]
-foreach inst [$block getInsts] {
-  if {[string match u_forwarded_clock.u_code_tie_* [$inst getName]]} {
-    lappend tie_row [$inst getName]
-  }
-}
-set placement [list $buffer_row $xor_row [lindex $flop_rows 0] [lindex $flop_rows 1] [lsort $tie_row]]
 
 # Place each row east-aligned, abutting, and fix it
 set row_index 0
@@ -83,6 +93,6 @@ foreach names $placement {
     $inst setPlacementStatus FIRM
     set x [expr {$x + [[$inst getMaster] getWidth]}]
   }
-  puts "forwarded clock: row $row_index holds [llength $names] cells from [expr {($east_end - $width) / 1000.0}] um"
+  puts "forwarded clock: row $row_index holds [join [lmap name $names {regsub {^u_forwarded_clock\.u_} $name ""}] {, }] from [expr {($east_end - $width) / 1000.0}] um"
   incr row_index
 }

@@ -80,7 +80,8 @@ if {[$pin_b getNet] eq $fall_net} {
 # The toggle's output ran 2.2 um west to the clock XOR (2.6 fF, against 1.6
 # to 2.1 fF on the code flops), which made pi_fclk late against the codes
 # and left the hold side of the window short. The XORs are of one size, so
-# the two swap places without legalization.
+# the two swap places without legalization. Placement now puts the clock
+# XOR beside the toggle already, and then both stay.
 lassign [$fall_toggle getLocation] toggle_x toggle_y
 set nearest ""
 set nearest_distance 0
@@ -95,22 +96,28 @@ foreach inst [$block getInsts] {
     set nearest_distance $distance
   }
 }
-if {[[$nearest getMaster] getWidth] != [[$clock_xor getMaster] getWidth]} {
-  error "lane eco: [$nearest getName] and the clock XOR differ in width"
-}
-set clock_place [$clock_xor getLocation]
-set code_place [$nearest getLocation]
-foreach inst [list $clock_xor $nearest] place [list $code_place $clock_place] {
-  $inst setDoNotTouch 0
-  $inst setPlacementStatus PLACED
-  $inst setLocation {*}$place
-  $inst setPlacementStatus FIRM
-  $inst setDoNotTouch 1
-  foreach pin {A B Y} {
-    lappend nets [[$inst findITerm $pin] getNet]
+lassign [$clock_xor getLocation] x y
+set clock_distance [expr {abs($x - $toggle_x) + abs($y - $toggle_y)}]
+if {$nearest_distance >= $clock_distance} {
+  puts "lane eco: [$clock_xor getName] already lies nearest the falling toggle"
+} else {
+  if {[[$nearest getMaster] getWidth] != [[$clock_xor getMaster] getWidth]} {
+    error "lane eco: [$nearest getName] and the clock XOR differ in width"
   }
+  set clock_place [$clock_xor getLocation]
+  set code_place [$nearest getLocation]
+  foreach inst [list $clock_xor $nearest] place [list $code_place $clock_place] {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+    $inst setLocation {*}$place
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    foreach pin {A B Y} {
+      lappend nets [[$inst findITerm $pin] getNet]
+    }
+  }
+  puts "lane eco: [$clock_xor getName] and [$nearest getName] exchanged places"
 }
-puts "lane eco: [$clock_xor getName] and [$nearest getName] exchanged places"
 
 # Repair setup and hold on the routed wires
 # Hold repair at the tree and at global route, on estimated wires, padded
