@@ -593,3 +593,14 @@ area without fill, taps or macros.
      -
      -
      - top_row_1.rst
+   * - top-route-7
+     - jitter_canceller
+     - detailed route of r5184 stopped after 27 passes swinging between 17 and 35 violations, 16 of 17 on the history SRAM's pins beside an M5 supply pair; SRAMs moved clear of the pairs (r5184h)
+     -
+     -
+     -
+     - 0
+     - 17 to 35
+     -
+     -
+     - top_route_7.rst

@@ -53,6 +53,9 @@ MACRO_HALO = 1.080           # rows kept from a macro's edge
 STRAP_PAIR = 0.312           # M5 VDD and VSS straps with their spacing
 STRAP_INSET = 1.120          # west strap of a channel's pair from the channel's east side
 STRAP_CLEARANCE = 0.200      # pins kept from a strap
+HISTORY_PIN_GAP = 3.000      # history SRAM pins from the M5 pair west of them
+BANK_PIN_GAP = 2.000         # tap SRAM pins from the M5 pair east of them, or else
+BANK_STRAP_INSIDE = 0.500    # the pair runs this far inside the SRAM's pin edge
 SRAM_GAP = 1.080             # between SRAMs stacked in a column
 COLUMN_CHANNEL_MIN = 4.320   # logic between two SRAM columns
 COLUMN_STRIP = 17.820        # strip above 123.12 um lanes in a 59,600 um2 die
@@ -227,6 +230,24 @@ def trunk_pins(trunk):
     return trunk[0] + 2 * clear / 3, trunk[0] + clear / 3
 
 
+def history_x(die_width, straps_m5):
+    """History SRAM's west edge, its pins at least HISTORY_PIN_GAP east of an M5 pair."""
+    pitch, offset = straps_m5
+    east_most = die_width - SRAM_128[0]
+    pair = offset + math.floor((east_most - offset - STRAP_PAIR - HISTORY_PIN_GAP) / pitch) * pitch
+    return snap_up(pair + STRAP_PAIR + HISTORY_PIN_GAP, SITE_WIDTH)
+
+
+def bank_x(lane_x, straps_m5):
+    """Tap SRAM's west edge at its lane's west end, or moved east over an M5 pair that crowds its pins."""
+    pitch, offset = straps_m5
+    pins = lane_x + SRAM_64[0]
+    pair = offset + math.ceil((pins - offset - STRAP_PAIR) / pitch) * pitch
+    if pair - pins >= BANK_PIN_GAP:
+        return lane_x
+    return snap_up(pair + STRAP_PAIR + BANK_STRAP_INSIDE - SRAM_64[0], SITE_WIDTH)
+
+
 def row_lanes(width, channel):
     return [index * width + (channel if index >= 4 else 0.0) for index in range(LANES)]
 
@@ -243,12 +264,13 @@ def arrange_row(figures, channel, strip):
     lane_east = lanes[-1] + width
     trunk = (lanes[3] + width, lanes[4])
     bank_y = sram_below(die_height, SRAM_64[1])
+    m5 = straps(lanes, trunk)
     return {
         "die_width": die_width,
         "die_height": die_height,
         "lanes": lanes,
-        "banks": [(x, bank_y, "MY") for x in lanes],
-        "history": (snap_down(die_width - SRAM_128[0], SITE_WIDTH), snap_down(core_top - SRAM_128[1], ROW_HEIGHT), "R0"),
+        "banks": [(bank_x(x, m5), bank_y, "MY") for x in lanes],
+        "history": (history_x(die_width, m5), snap_down(core_top - SRAM_128[1], ROW_HEIGHT), "R0"),
         "trunk": trunk,
         "core_pins": trunk_pins(trunk),
         "ripple": (lane_east + 1.0, die_width - 1.0),
