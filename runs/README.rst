@@ -604,3 +604,25 @@ area without fill, taps or macros.
      -
      -
      - top_route_7.rst
+   * - lane-signoff-10
+     - canceller_lane
+     - full signoff run of the rebuilt lane n49ue (lane-route-8): SIGNOFF FAIL, fe_code output setup -4.3 ps at SS on 8 endpoints, record
+     - -4.26 (fe_code)
+     -
+     - +7.41 (fe_code, SS)
+     -
+     - 0
+     - 18,937 (synthesis)
+     - 2,770
+     - lane_fe_1.rst
+   * - lane-fe-1, lane-signoff-11
+     - canceller_lane
+     - forwarded-clock cells one row per output, BUFx10 leaf, lane_clk root beside the pin; routed and ECO (variants fe1, fe1e, 4 threads); full signoff run: every check but record passes, record then brought to this run
+     - +3.24 (fe_code)
+     - 0
+     - +4.11 (fe_code, SS)
+     -
+     - 0
+     - 18,937 (synthesis)
+     - 2,772
+     - lane_fe_1.rst
