@@ -18,57 +18,53 @@ are in [doc/interface.rst](doc/interface.rst), and the design review is in
 
 ## Status
 
-The lane is signed off: rebuilt from a clean checkout, with its routed
-ECO for the fe_code window and for setup, its full `signoff run`
-(lane-signoff-9) ends in `SIGNOFF PASS`. The top is not signed off. Its
-newest full sign-off run (top-signoff-3, recorded in runs/signoff.csv)
-is on the routed base of top-route-6 before any ECO: `SIGNOFF FAIL`,
-with slack, electrical, LVS and DRC failing and parasitics open, every
-miss listed in signoff/pending. Setup misses by 115.1 ps there; the
-top's routed ECO, rewritten to repair on the base's extraction and route
-only what it changes, repairs setup to +10.1 ps and hold to +4.1 ps, but
-its detailed route stopped twice on a pin without access point
-(top-eco-5, top-eco-6), so no ECO database of this build exists yet. The
-LVS and DRC misses are of the build's order: the top's GDS holds the
-lane as drawn before the lane's last ECO (runs/top_signoff_4.rst).
-The top's figures come from top-route-6, built with the flow of commit
-de6f358, and from ECO runs of the script of commit 348ea7a; the lane's
-from lane-eco-3 (commit a916a88).
-Since then the limits hold die-area goals (lane at most 4,990 um2, top at
-most 59,600 um2). Of the 213 endpoints that failed setup at SS, 42 are in
-the register file and 171 are the history and window broadcasts into
-lanes 0 and 1; the register file now registers its decode a state ahead
-and each broadcast register has one copy per half-row, which gives every
-such path at least +137 ps at the tree (top-rtl-1, not routed yet). The
-lane is rebuilt at 49.680 x 97.200 um with its forwarded-clock leaf driven
-from the lane_clk pin and routed without violations (lane-route-8), but
-the delivered lane and the top are still those of top-route-6 and
-lane-eco-3: the top's floorplan is not yet regenerated for the new lane,
-because every attempt at the 59,600 um2 goal so far overflowed at global
-route (runs/closure_1.rst, runs/closure_1.rst).
+The lane is rebuilt at 49.680 x 97.200 um (4,829 um2, within its 4,990
+um2 goal) with the forwarded-clock cells one row per output and the
+lane_clk root beside its pin. Its full `signoff run` on that build
+(lane-signoff-11, flow variant fe1e) passed every check but record,
+whose figures were then brought to the run; the rerun is recorded in
+runs/README.rst. The fe_code window on the lane alone is +3.24 ps setup
+and +4.11 ps hold at SS, and an estimate through the lane's Liberty view
+gives +10.4 ps and +3.0 ps (runs/lane_fe_1.rst).
+
+The top is not signed off. Its newest full sign-off run (top-signoff-3,
+recorded in runs/signoff.csv) is on the routed base of top-route-6, with
+the previous lane and RTL: `SIGNOFF FAIL`, every miss listed in
+signoff/pending. The top's floorplan is now the row arrangement for the
+new lane: lanes abutting but for a 2.16 um trunk channel, a 51.84 um
+strip, die 447.12 x 149.04 um (66,639 um2), the smallest strip that
+routes without overflow at global route (top-row-1, runs/top_row_1.rst).
+With the register file's decode registered a state ahead and the
+broadcast registers split by half-row, global route found no setup path
+under the repair's 20 ps margin there. Its first detailed route did not
+converge (17 to 35 violations at the history SRAM's pins beside an M5
+supply pair, top-route-7); the SRAMs now keep their pin edges clear of
+the pairs, and that route (r5184h) had not finished when this status
+was written. The top's die-area goal (59,600 um2) stays a miss: every
+attempt at it overflowed at global route (runs/top_outline_1.rst).
 The RTL is frozen at commit fc11c3c: after it, every RTL change cites a
 report, a review row or a failing test. Each figure comes from the run
 named beside it (see [runs/](runs/README.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Codes per lane per cycle | 100% | 100% | lane-signoff-9, top-signoff-3 (bench workload) |
-| Ripple latency, pins to code | at most 24 cycles | 16.48 cycles | lane-signoff-9, top-signoff-3 (bench workload) |
-| Swap pause | at most 10 cycles | 6 cycles | lane-signoff-9, top-signoff-3 (bench workload) |
-| Coverage, lines and branches | 90% | lane 100% and 100%, top 99.5% and 99.2% | lane-signoff-9, top-signoff-3 |
-| Mutants caught | 85% all, 70% control | lane 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20 (survivors explained in runs/lane_signoff_6.rst, runs/lane_signoff_8.rst and runs/bench_rtl_1.rst) | lane-signoff-9, top-signoff-3 |
-| Lane setup and hold slack, SS and FF, both modes | 0 | +3.46 ps setup, +0.89 ps hold (fe_code window, SS); hold +10.6 ps at FF | lane-signoff-9 |
-| fe_code against pi_fclk | 500 ± 40 ps | lane alone -6.5 to +31.1 ps at SS, -4.6 to +16.5 ps at FF (checks-5); every lane at the top -2.6 to +34.9 ps at SS, -4.7 to +16.3 ps at FF (checks-6, routed base), common-path credit, no clock uncertainty | checks-5, checks-6 |
-| Lane static IR drop | 0.5% per rail | 0.42% (2.97 mV) | lane-signoff-9 |
-| Lane core_clk latency, port skew | 600 ps, 50 ps | 230 ps mean, 10.1 ps (SS) | lane-signoff-9 |
-| Lane power at the workload | | 8.09 mW (TT) | lane-signoff-9 |
-| Lane DRC, LVS, routing | clean | clean | lane-signoff-9 |
-| Utilization | lane 58%, top 52% | lane 56.6%; top 39.7%, a miss by 12.3 points, after the tree and repair | checks-6 |
+| Codes per lane per cycle | 100% | 100% | lane-signoff-11, top-signoff-3 (bench workload) |
+| Ripple latency, pins to code | at most 24 cycles | 16.48 cycles | lane-signoff-11, top-signoff-3 (bench workload) |
+| Swap pause | at most 10 cycles | 6 cycles | lane-signoff-11, top-signoff-3 (bench workload) |
+| Coverage, lines and branches | 90% | lane 100% and 100%, top 99.5% and 99.2% | lane-signoff-11, top-signoff-3 |
+| Mutants caught | 85% all, 70% control | lane 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20 (survivors explained in runs/lane_signoff_6.rst, runs/lane_signoff_8.rst and runs/bench_rtl_1.rst) | lane-signoff-11, top-signoff-3 |
+| Lane setup and hold slack, SS and FF, both modes | 0 | +3.24 ps setup, +4.11 ps hold (fe_code window, SS); +5.46 ps setup and +8.04 ps hold at FF | lane-signoff-11 |
+| fe_code against pi_fclk | 500 ± 40 ps | lane alone -6.4 to +27.6 ps at SS, -4.5 to +14.9 ps at FF (lane-fe-1); through the lane's view +10.4 ps setup and +3.0 ps hold at SS, an estimate (lane-fe-1); previous lane every lane at the top -2.6 to +34.9 ps at SS, -4.7 to +16.3 ps at FF (checks-6, routed base), common-path credit, no clock uncertainty | lane-fe-1, checks-6 |
+| Lane static IR drop | 0.5% per rail | 0.45% (3.15 mV) | lane-signoff-11 |
+| Lane clock skew, port skew | 80 ps lane_clk, 50 ps | 61.6 ps, 48.1 ps (SS) | lane-signoff-11 |
+| Lane power at the workload | | 8.01 mW (TT) | lane-signoff-11 |
+| Lane DRC, LVS, routing | clean | clean | lane-signoff-11 |
+| Utilization | lane 58%, top 52% | lane 59.6% (lane-signoff-11); top 36.1% at placement of the row floorplan, a miss by 15.9 points (top-row-1) | lane-signoff-11, top-row-1 |
 | SLVT share | at most 25% | lane 0.2%, top 0% | checks-6 |
 | Top core_clk skew and insertion, top and lanes, routed | 100 ps, 600 ps | 50.8 ps and 511.8 ps at SS, 44.3 ps and 323.5 ps at FF; lane_clk 7.9 ps (SS) | checks-6 |
 | Top clock slew at TT | 60 ps | 58.0 ps | top-signoff-3 |
-| Top global route | no overflow | 0; after repair -73.0 to +20.0 ps setup and +10.0 ps hold on its own estimate | top-route-6 |
-| Top detailed route | clean | base 0 violations (top-route-6); the ECO's route stopped on DRT-1231 with 1,333 violations after two passes (top-eco-5, top-eco-6) | top-route-6, top-eco-5 |
+| Top global route | no overflow | 0 on the row floorplan, no setup path under the repair's 20 ps margin (top-row-1); 0 on top-route-6 | top-row-1 |
+| Top detailed route | clean | row floorplan: 17 to 35 violations at the history SRAM's pins, stopped (top-route-7), rerun with the SRAMs clear of the M5 pairs; top-route-6 base 0, its ECO 0 after 11 passes (top-eco-7) | top-route-7, top-eco-7 |
 | Top setup and hold slack, Liberty lanes | 0 | routed base before its ECO: -115.1 ps setup (SS, the register file's decode, 213 endpoints), -8.9 ps fe_code output hold (SS), -6.6 ps hold (FF, 17 SRAM address inputs); the unrouted ECO repair reaches +10.1 ps setup and +4.1 ps hold on the base's extraction | top-signoff-3, top-eco-5 |
 | Top flat timing, lanes' netlists and SPEF | 0 | routed base: func setup -115.1 ps (SS), func hold -2.9 ps (SS, fe_code) and -6.6 ps (FF); shift SS passes, shift FF hold -6.6 ps | checks-6 |
 | Top static IR drop | 2.5% | VDD 1.95%, VSS 1.74% | top-signoff-3 |
@@ -85,26 +81,17 @@ Open items are listed in signoff/pending with their figures:
   the lane's own buffers at those pins through its Liberty. The lane's
   electrical check (lane-signoff-7) and the flow's own unrouted-net check
   stand in.
-- Setup at the top: -115.1 ps at SS on the routed base, on the register
-  file's decode, and up to -60 ps on the history and window broadcasts
-  into lane 0 (top-signoff-3). Holding the broadcast registers in the
-  middle of the strip cured the broadcasts at the tree but left global
-  route unconverged (top-place-7). The routed ECO repairs all of it on
-  the base's extraction (+10.1 ps), but its detailed route has not
-  finished: it stopped on DRT-1231 in the third pass at 12 and at 8
-  threads (top-eco-5, top-eco-6).
-- Slew at 23 lane pins over the views' 120 ps limit at SS, hold at FF
-  (-6.6 ps, 17 SRAM address inputs) and at SS and TT (one scan input) on
-  the same base; the ECO's repair of these is not routed either.
-- LVS and DRC of the top: its GDS was merged before the lane's last ECO
-  rewrote the lane's GDS (top-signoff-3). A copy merged again with the
-  current lane passes `signoff run --only lvs` (top-lvs-1); DRC was not
-  run again on it.
-- The fe_code window: the lane alone keeps +3.46 ps of setup and +0.89 ps
-  of output hold at SS (lane-signoff-9); at the top the window missed by
-  2.9 ps in flat timing (checks-6) and by 8.9 ps through the lane's
-  Liberty, which cannot credit the clock path that code and pi_fclk share
-  inside the lane (review row R16).
+- The top's misses of top-signoff-3 (setup -115.1 ps at SS, slew at 23
+  lane pins, hold at FF and at SS and TT, LVS and DRC of a GDS merged
+  before the lane's last ECO) stand until the top on the row floorplan is
+  routed and signed off. On that floorplan global route read no setup
+  path under 20 ps before repair (top-row-1); the base route and its ECO
+  have no extraction yet.
+- The fe_code window at the top: top-signoff-3 read -8.9 ps of output
+  hold through the previous lane's view and flat timing -2.9 ps
+  (checks-6). The new lane gives +3.0 ps through its view in an estimate
+  (lane-fe-1), which the top's sign-off has not yet read.
+- The top's die area: 66,639 um2 against 59,600 um2, as above.
 
 ## Tools
 
