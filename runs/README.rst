@@ -595,12 +595,12 @@ area without fill, taps or macros.
      - top_row_1.rst
    * - top-route-7
      - jitter_canceller
-     - detailed route of r5184 stopped after 27 passes swinging between 17 and 35 violations, 16 of 17 on the history SRAM's pins beside an M5 supply pair; SRAMs moved clear of the pairs (r5184h)
+     - detailed route of r5184 stopped after 27 passes swinging between 17 and 35 violations, 16 of 17 on the history SRAM's pins beside an M5 supply pair; r5184h with the SRAMs clear of the pairs stopped after 8 passes at 26, 23 on the same pins on M4, the SRAM's edge off the M3 tracks
      -
      -
      -
      - 0
-     - 17 to 35
+     - 17 to 35 (r5184), 26 (r5184h)
      -
      -
      - top_route_7.rst

@@ -61,4 +61,34 @@ lanes and the strip stay as they are. The rerun is r5184h.
      - lane x + 1.62
      - 3.0 (history), 5.4 (tap 4 to 7)
      - 0
-     - see runs/README.rst
+     - 12,627, 2,936, 2,611, 135, 30, 26, 26 violations, stopped
+   * - committed, not run
+     - 426.708
+     - lane x + 1.62
+     - 3.05 (history), 5.4 (tap 4 to 7)
+     -
+     -
+
+Rerun with the SRAMs moved (r5184h)
+-----------------------------------
+
+r5184h was built from synthesis with the moved SRAMs (global route 0
+overflow, again no setup path under the repair's 20 ps margin) and
+routed at 10 threads. Its passes went faster and lower (12,627 after the
+first, 2,936, 2,611, 135, 30, 26, 26), and the M5 and M6 shorts were
+gone, but 23 of the 26 violations of the fifth pass's report are again
+on the history SRAM's pins, now on M4, between each pin's wire and the
+SRAM's obstruction or its own M4 supply pins::
+
+   Short  inst:u_history.u_sram.u_macro u_history.sram_data[45]  (426.654, 77.616) - (426.659, 77.640) M4
+   Metal Spacing  VDD u_history.sram_data[82]                      (426.659, 88.050) - (426.702, 88.080) M4
+
+The SRAM's west edge at 426.654 um lies half an M3 pitch off the M3
+tracks (11,851.5 pitches of 0.036 um), while 430.380 um, where
+top-route-6 routed these pins clean, lies on them. The access points at
+the pin edge then sit 18 nm inside or outside the pin's end. The run was
+stopped after its eighth pass as not converging, at 1 h 20 min.
+floorplan.py now snaps the history SRAM to two sites (0.108 um), which
+puts its pin edge on the M3 tracks (426.708 um). That database has not
+been routed; the two violations at tap SRAMs 5 and 6 and one on scan_en
+at the north edge were not looked into.

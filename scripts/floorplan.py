@@ -54,6 +54,7 @@ STRAP_PAIR = 0.312           # M5 VDD and VSS straps with their spacing
 STRAP_INSET = 1.120          # west strap of a channel's pair from the channel's east side
 STRAP_CLEARANCE = 0.200      # pins kept from a strap
 HISTORY_PIN_GAP = 3.000      # history SRAM pins from the M5 pair west of them
+M3_PITCH_STEPS = 2           # two sites, 0.108 um, put a pin edge on the M3 tracks
 BANK_PIN_GAP = 2.000         # tap SRAM pins from the M5 pair east of them, or else
 BANK_STRAP_INSIDE = 0.500    # the pair runs this far inside the SRAM's pin edge
 SRAM_GAP = 1.080             # between SRAMs stacked in a column
@@ -235,7 +236,7 @@ def history_x(die_width, straps_m5):
     pitch, offset = straps_m5
     east_most = die_width - SRAM_128[0]
     pair = offset + math.floor((east_most - offset - STRAP_PAIR - HISTORY_PIN_GAP) / pitch) * pitch
-    return snap_up(pair + STRAP_PAIR + HISTORY_PIN_GAP, SITE_WIDTH)
+    return snap_up(pair + STRAP_PAIR + HISTORY_PIN_GAP, SITE_WIDTH * M3_PITCH_STEPS)
 
 
 def bank_x(lane_x, straps_m5):

@@ -36,11 +36,12 @@ strip, die 447.12 x 149.04 um (66,639 um2), the smallest strip that
 routes without overflow at global route (top-row-1, runs/top_row_1.rst).
 With the register file's decode registered a state ahead and the
 broadcast registers split by half-row, global route found no setup path
-under the repair's 20 ps margin there. Its first detailed route did not
-converge (17 to 35 violations at the history SRAM's pins beside an M5
-supply pair, top-route-7); the SRAMs now keep their pin edges clear of
-the pairs, and that route (r5184h) had not finished when this status
-was written. The top's die-area goal (59,600 um2) stays a miss: every
+under the repair's 20 ps margin there. Its detailed route has not converged yet:
+the first run swung between 17 and 35 violations at the history SRAM's
+pins beside an M5 supply pair, and the rerun with the SRAMs clear of the
+pairs stopped at 26, again on those pins, whose edge then lay off the M3
+tracks (top-route-7). The committed floorplan puts that edge back on the
+tracks and has not been routed. The top's die-area goal (59,600 um2) stays a miss: every
 attempt at it overflowed at global route (runs/top_outline_1.rst).
 The RTL is frozen at commit fc11c3c: after it, every RTL change cites a
 report, a review row or a failing test. Each figure comes from the run
@@ -64,14 +65,14 @@ named beside it (see [runs/](runs/README.rst)).
 | Top core_clk skew and insertion, top and lanes, routed | 100 ps, 600 ps | 50.8 ps and 511.8 ps at SS, 44.3 ps and 323.5 ps at FF; lane_clk 7.9 ps (SS) | checks-6 |
 | Top clock slew at TT | 60 ps | 58.0 ps | top-signoff-3 |
 | Top global route | no overflow | 0 on the row floorplan, no setup path under the repair's 20 ps margin (top-row-1); 0 on top-route-6 | top-row-1 |
-| Top detailed route | clean | row floorplan: 17 to 35 violations at the history SRAM's pins, stopped (top-route-7), rerun with the SRAMs clear of the M5 pairs; top-route-6 base 0, its ECO 0 after 11 passes (top-eco-7) | top-route-7, top-eco-7 |
+| Top detailed route | clean | row floorplan: 17 to 35 violations at the history SRAM's pins, stopped; 26 with the SRAMs clear of the M5 pairs, stopped (top-route-7); top-route-6 base 0, its ECO 0 after 11 passes (top-eco-7) | top-route-7, top-eco-7 |
 | Top setup and hold slack, Liberty lanes | 0 | routed base before its ECO: -115.1 ps setup (SS, the register file's decode, 213 endpoints), -8.9 ps fe_code output hold (SS), -6.6 ps hold (FF, 17 SRAM address inputs); the unrouted ECO repair reaches +10.1 ps setup and +4.1 ps hold on the base's extraction | top-signoff-3, top-eco-5 |
 | Top flat timing, lanes' netlists and SPEF | 0 | routed base: func setup -115.1 ps (SS), func hold -2.9 ps (SS, fe_code) and -6.6 ps (FF); shift SS passes, shift FF hold -6.6 ps | checks-6 |
 | Top static IR drop | 2.5% | VDD 1.95%, VSS 1.74% | top-signoff-3 |
 | Top DRC, LVS | clean | DRC deck 0 violations on 135 of 675 windows; both fail on the lane cell, which the GDS holds as drawn before the lane's last ECO | top-signoff-3 |
 | Top power at the workload | | 113.4 mW (TT) | top-signoff-3 |
 | Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46; control outputs known: lane 8 of 8, top 18 of 18 (on the top-eco-3 build; not run again on top-route-6) | netsim-2 |
-| CI on a fresh clone | 180 min | 16 min 3 s (commit 24885d8, beside outline runs on the same machine) | |
+| CI on a fresh clone | 180 min | 19 min 10 s (commit 7ce7d61, beside a top route at 10 threads and a lane sign-off run) | |
 
 Open items are listed in signoff/pending with their figures:
 
@@ -111,8 +112,8 @@ lock,design,bench,coverage,mutants` on both levels; the lane's flow through
 placement with its constraint, macro and supply checks; the floorplan and
 scan check on the placed lane and the tests that show each check failing
 on a bad input; the top's synthesis; and `signoff run --early` on both
-levels. On a fresh clone of commit 24885d8 with an empty HOME it took 16 min
-3 s of wall time, beside outline runs on the
+levels. On a fresh clone of commit 7ce7d61 with an empty HOME it took 19 min
+10 s of wall time, beside a top route and a lane sign-off run on the
 same machine.
 
 ## Layout of the repository
