@@ -617,7 +617,7 @@ area without fill, taps or macros.
      - lane_fe_1.rst
    * - lane-fe-1, lane-signoff-11
      - canceller_lane
-     - forwarded-clock cells one row per output, BUFx10 leaf, lane_clk root beside the pin; routed and ECO (variants fe1, fe1e, 4 threads); full signoff run: every check but record passes, record then brought to this run
+     - forwarded-clock cells one row per output, BUFx10 leaf, lane_clk root beside the pin; routed and ECO (variants fe1, fe1e, 4 threads); full signoff run: every check but record passes, record then brought to this run; the rerun (lane-signoff-12, build/signoff/lane_fe1e_2) ends in SIGNOFF PASS
      - +3.24 (fe_code)
      - 0
      - +4.11 (fe_code, SS)

@@ -81,7 +81,8 @@ and build/signoff/lane_fe1e; the through-view figures are estimates.
 
 The full sign-off run of fe1e (lane-signoff-11) passed every check but
 record, whose die and core area still held the previous lane's figures;
-runs/signoff.csv now holds this run's figures. IR drop is 0.45% (3.15
+runs/signoff.csv now holds this run's figures, and the rerun
+(lane-signoff-12, build/signoff/lane_fe1e_2) ends in SIGNOFF PASS. IR drop is 0.45% (3.15
 mV), power 8.01 mW, coverage 100% and 100%, mutants 29 of 30 and 18 of
 20.
 

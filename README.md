@@ -10,7 +10,7 @@ the top `jitter_canceller`, which holds the ripple receiver and FIFO, the
 delay line, the ripple history SRAM, eight tap-bank SRAMs with their
 controllers and the register ring node.
 
-![Top at GDS (top-route-6, before its ECO): eight lanes on the south edge, tap SRAMs above them, the 256x128 history SRAM in the east column, the top's logic in the strip and column](runs/jitter_canceller_6_final.png)
+![Top placed on the row floorplan (r5184h, top-route-7): eight abutting lanes on the south edge with the trunk channel between lanes 3 and 4, tap SRAMs above them, the 256x128 history SRAM in the east column, the top's logic in the strip and column](runs/jitter_canceller_3_place.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the design review is in
@@ -21,9 +21,10 @@ are in [doc/interface.rst](doc/interface.rst), and the design review is in
 The lane is rebuilt at 49.680 x 97.200 um (4,829 um2, within its 4,990
 um2 goal) with the forwarded-clock cells one row per output and the
 lane_clk root beside its pin. Its full `signoff run` on that build
-(lane-signoff-11, flow variant fe1e) passed every check but record,
-whose figures were then brought to the run; the rerun is recorded in
-runs/README.rst. The fe_code window on the lane alone is +3.24 ps setup
+(flow variant fe1e) ends in `SIGNOFF PASS` (lane-signoff-12, after
+lane-signoff-11 had failed only record, whose figures were the previous
+lane's). The lane was built at 4 threads; `make signoff` builds it at 8
+and has not been run from a fresh clone on this flow. The fe_code window on the lane alone is +3.24 ps setup
 and +4.11 ps hold at SS, and an estimate through the lane's Liberty view
 gives +10.4 ps and +3.0 ps (runs/lane_fe_1.rst).
 
@@ -49,18 +50,18 @@ named beside it (see [runs/](runs/README.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Codes per lane per cycle | 100% | 100% | lane-signoff-11, top-signoff-3 (bench workload) |
-| Ripple latency, pins to code | at most 24 cycles | 16.48 cycles | lane-signoff-11, top-signoff-3 (bench workload) |
-| Swap pause | at most 10 cycles | 6 cycles | lane-signoff-11, top-signoff-3 (bench workload) |
-| Coverage, lines and branches | 90% | lane 100% and 100%, top 99.5% and 99.2% | lane-signoff-11, top-signoff-3 |
-| Mutants caught | 85% all, 70% control | lane 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20 (survivors explained in runs/lane_signoff_6.rst, runs/lane_signoff_8.rst and runs/bench_rtl_1.rst) | lane-signoff-11, top-signoff-3 |
-| Lane setup and hold slack, SS and FF, both modes | 0 | +3.24 ps setup, +4.11 ps hold (fe_code window, SS); +5.46 ps setup and +8.04 ps hold at FF | lane-signoff-11 |
+| Codes per lane per cycle | 100% | 100% | lane-signoff-12, top-signoff-3 (bench workload) |
+| Ripple latency, pins to code | at most 24 cycles | 16.48 cycles | lane-signoff-12, top-signoff-3 (bench workload) |
+| Swap pause | at most 10 cycles | 6 cycles | lane-signoff-12, top-signoff-3 (bench workload) |
+| Coverage, lines and branches | 90% | lane 100% and 100%, top 99.5% and 99.2% | lane-signoff-12, top-signoff-3 |
+| Mutants caught | 85% all, 70% control | lane 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20 (survivors explained in runs/lane_signoff_6.rst, runs/lane_signoff_8.rst and runs/bench_rtl_1.rst) | lane-signoff-12, top-signoff-3 |
+| Lane setup and hold slack, SS and FF, both modes | 0 | +3.24 ps setup, +4.11 ps hold (fe_code window, SS); +5.46 ps setup and +8.04 ps hold at FF | lane-signoff-12 |
 | fe_code against pi_fclk | 500 ± 40 ps | lane alone -6.4 to +27.6 ps at SS, -4.5 to +14.9 ps at FF (lane-fe-1); through the lane's view +10.4 ps setup and +3.0 ps hold at SS, an estimate (lane-fe-1); previous lane every lane at the top -2.6 to +34.9 ps at SS, -4.7 to +16.3 ps at FF (checks-6, routed base), common-path credit, no clock uncertainty | lane-fe-1, checks-6 |
-| Lane static IR drop | 0.5% per rail | 0.45% (3.15 mV) | lane-signoff-11 |
-| Lane clock skew, port skew | 80 ps lane_clk, 50 ps | 61.6 ps, 48.1 ps (SS) | lane-signoff-11 |
-| Lane power at the workload | | 8.01 mW (TT) | lane-signoff-11 |
-| Lane DRC, LVS, routing | clean | clean | lane-signoff-11 |
-| Utilization | lane 58%, top 52% | lane 59.6% (lane-signoff-11); top 36.1% at placement of the row floorplan, a miss by 15.9 points (top-row-1) | lane-signoff-11, top-row-1 |
+| Lane static IR drop | 0.5% per rail | 0.45% (3.15 mV) | lane-signoff-12 |
+| Lane clock skew, port skew | 80 ps lane_clk, 50 ps | 61.6 ps, 48.1 ps (SS) | lane-signoff-12 |
+| Lane power at the workload | | 8.01 mW (TT) | lane-signoff-12 |
+| Lane DRC, LVS, routing | clean | clean | lane-signoff-12 |
+| Utilization | lane 58%, top 52% | lane 59.6% (lane-signoff-12); top 36.1% at placement of the row floorplan, a miss by 15.9 points (top-row-1) | lane-signoff-12, top-row-1 |
 | SLVT share | at most 25% | lane 0.2%, top 0% | checks-6 |
 | Top core_clk skew and insertion, top and lanes, routed | 100 ps, 600 ps | 50.8 ps and 511.8 ps at SS, 44.3 ps and 323.5 ps at FF; lane_clk 7.9 ps (SS) | checks-6 |
 | Top clock slew at TT | 60 ps | 58.0 ps | top-signoff-3 |
