@@ -73,7 +73,7 @@ named beside it (see [runs/](runs/README.rst)).
 | Top DRC, LVS | clean | DRC deck 0 violations on 135 of 675 windows; both fail on the lane cell, which the GDS holds as drawn before the lane's last ECO | top-signoff-3 |
 | Top power at the workload | | 113.4 mW (TT) | top-signoff-3 |
 | Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46; control outputs known: lane 8 of 8, top 18 of 18 (on the top-eco-3 build; not run again on top-route-6) | netsim-2 |
-| CI on a fresh clone | 180 min | 19 min 10 s (commit 7ce7d61, beside a top route at 10 threads and a lane sign-off run) | |
+| CI on a fresh clone | 180 min | 16 min 20 s (commit e8af07f); 19 min 10 s (commit 7ce7d61) beside a top route at 10 threads and a lane sign-off run | |
 
 Open items are listed in signoff/pending with their figures:
 
