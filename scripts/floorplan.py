@@ -55,11 +55,44 @@ STRAP_INSET = 1.120          # west strap of a channel's pair from the channel's
 STRAP_CLEARANCE = 0.200      # pins kept from a strap
 HISTORY_PIN_GAP = 3.000      # history SRAM pins from the M5 pair west of them
 M3_PITCH_STEPS = 2           # two sites, 0.108 um, put a pin edge on the M3 tracks
+M5_TRACK = (0.012, 0.048)    # offset and pitch of the M5 tracks
 BANK_PIN_GAP = 2.000         # tap SRAM pins from the M5 pair east of them, or else
 BANK_STRAP_INSIDE = 0.500    # the pair runs this far inside the SRAM's pin edge
 SRAM_GAP = 1.080             # between SRAMs stacked in a column
 COLUMN_CHANNEL_MIN = 4.320   # logic between two SRAM columns
 COLUMN_STRIP = 17.820        # strip above 123.12 um lanes in a 59,600 um2 die
+
+# Pins: tracks across the edge (offset, pitch) and the straps' bands, as in flow/scripts/pins.tcl
+PIN_TRACKS = {"M3": (0.009, 0.036), "M4": (0.012, 0.048), "M5": (0.012, 0.048), "M6": (0.016, 0.064)}
+STRAP_FREE = {"M5": "M3", "M6": "M4"}
+EDGE_LAYERS = {"bottom": ("M3", "M5"), "top": ("M3", "M5"), "left": ("M4", "M6"), "right": ("M4", "M6")}
+EDGE_NAMES = {"bottom": "south", "top": "north", "left": "west", "right": "east"}
+LANE_STRAPS = {"M5": (5.400, 0.150, 0.700)}
+TOP_M6_STRAPS = (10.800, 1.250, 2.000)
+LANE_PIN_INSET = 0.5         # from the lane's corners
+LANE_NORTH_FROM = 0.5
+CORE_CLK_GAP = 0.3           # either side of the lane's core_clk pin
+LANE_CHAINS = 5
+TOP_CHAINS = 46
+
+# Pin groups in order along their edge, one list per line of the Tcl list:
+# a port, a whole bus (name,) or the bits first to last of a bus (name, first, last)
+LANE_SOUTH = (
+    (("dsp_votes",), ("dsp_code",)),
+    ("lane_rst_n", "lane_clk"),
+    (("fe_code", 0, 3), "pi_fclk", ("fe_code", 4, 7)),
+)
+LANE_NORTH_WEST = ((("history_word",), ("history_phase",), "history_load", ("ripple_window",)),)
+LANE_NORTH_EAST = (
+    ("core_rst_n", ("bank_rdata",), "bank_ready", "bank_grant", "bank_rvalid", "bank_wnext", "bank_flush",
+     "bank_lwrite"),
+    (("bank_ltap",), "bank_swap", ("bank_bin",), ("bank_wdata",)),
+    ("cfg_adapt", ("cfg_mu",), ("cfg_deadzone",), ("cfg_hyst",)),
+    (("stat_bin",), ("stat_swaps",), ("stat_repeats",), ("stat_drops",)),
+    ("scan_en", ("scan_in",), ("scan_out",)),
+)
+TOP_RIPPLE = (("rs_rst_n", ("rs_data", 0, 7), "rs_clk", ("rs_data", 8, 15)),)
+TOP_RING = (("ring_clk", "ring_rst_n", "ring_in_valid", ("ring_in_data",), "ring_out_valid", ("ring_out_data",)),)
 
 
 def snap_up(value, grid):
@@ -175,7 +208,11 @@ def lane_files(figures, folder, upper_from=NORTH_PINS_FROM):
         + f"{width - LANE_MARGIN_X:.3f} {height - LANE_MARGIN_Y:.3f}\n"
     )
     (folder / "floorplan.tcl").write_text(
-        header("Canceller lane pins", notes) + LANE_PINS.format(width=width, height=height, north_from=0.5, upper_from=upper_from)
+        header("Canceller lane pins", notes)
+        + LANE_PINS.format(width=width, height=height, north_from=LANE_NORTH_FROM, upper_from=upper_from,
+                           bands=tcl_bands(LANE_STRAPS), inset=LANE_PIN_INSET, gap=CORE_CLK_GAP,
+                           south=tcl_concat(LANE_SOUTH), north_west=tcl_concat(LANE_NORTH_WEST),
+                           north_east=tcl_concat(LANE_NORTH_EAST))
     )
 
 
@@ -236,7 +273,14 @@ def history_x(die_width, straps_m5):
     pitch, offset = straps_m5
     east_most = die_width - SRAM_128[0]
     pair = offset + math.floor((east_most - offset - STRAP_PAIR - HISTORY_PIN_GAP) / pitch) * pitch
-    return snap_up(pair + STRAP_PAIR + HISTORY_PIN_GAP, SITE_WIDTH * M3_PITCH_STEPS)
+    # Step east until an M5 track is centred on the pin edge as well
+    # With the edge between two M5 tracks, no via reaches the 24 nm pins
+    # from above (DRT-0255 on 120 pins at x = 426.708 um).
+    x = snap_up(pair + STRAP_PAIR + HISTORY_PIN_GAP, SITE_WIDTH * M3_PITCH_STEPS)
+    track_offset, track_pitch = M5_TRACK
+    while abs(math.remainder(x - track_offset, track_pitch)) > 1e-6:
+        x += SITE_WIDTH * M3_PITCH_STEPS
+    return x
 
 
 def bank_x(lane_x, straps_m5):
@@ -271,7 +315,7 @@ def arrange_row(figures, channel, strip):
         "die_height": die_height,
         "lanes": lanes,
         "banks": [(bank_x(x, m5), bank_y, "MY") for x in lanes],
-        "history": (history_x(die_width, m5), snap_down(core_top - SRAM_128[1], ROW_HEIGHT), "R0"),
+        "history": (history_x(die_width, m5), sram_below(core_top, SRAM_128[1]), "R0"),
         "trunk": trunk,
         "core_pins": trunk_pins(trunk),
         "ripple": (lane_east + 1.0, die_width - 1.0),
@@ -379,13 +423,12 @@ def top_files(figures, plan, content, folder):
         + f"export CORE_AREA = 0 {TOP_MARGIN_Y:.3f} {plan['die_width']:.3f} "
         + f"{plan['die_height'] - TOP_MARGIN_Y:.3f}\n"
     )
-    pitch, offset = plan["straps"]
     (folder / "floorplan.tcl").write_text(
         header("Jitter canceller macros and pins", notes)
         + TOP_PLAN.format(
-            m5_pitch=pitch,
-            m5_from=offset - STRAP_CLEARANCE,
-            m5_to=offset + STRAP_PAIR + STRAP_CLEARANCE,
+            bands=tcl_bands(top_straps(plan)),
+            ripple=tcl_concat(TOP_RIPPLE),
+            ring=tcl_concat(TOP_RING),
             lanes=" ".join(f"{x:.3f}" for x in plan["lanes"]),
             banks=tcl_list(plan["banks"]),
             history=tcl_list([plan["history"]])[1:-1],
@@ -403,43 +446,171 @@ def top_files(figures, plan, content, folder):
     )
 
 
+def tcl_item(item):
+    if isinstance(item, str):
+        return item
+    if len(item) == 1:
+        return f"[bus {item[0]}]"
+    return f"[lrange [bus {item[0]}] {item[1]} {item[2]}]"
+
+
+def tcl_concat(lines):
+    rendered = [" ".join(tcl_item(item) for item in line) for line in lines]
+    if len(rendered) == 1:
+        return f"[concat {rendered[0]}]"
+    return "[concat \\\n  " + " \\\n  ".join(rendered) + "]"
+
+
+def tcl_bands(bands):
+    return " ".join(f"{layer} {{{pitch:.3f} {start:.3f} {end:.3f}}}" for layer, (pitch, start, end) in bands.items())
+
+
+def top_straps(plan):
+    pitch, offset = plan["straps"]
+    return {"M5": (pitch, offset - STRAP_CLEARANCE, offset + STRAP_PAIR + STRAP_CLEARANCE), "M6": TOP_M6_STRAPS}
+
+
+# Intended pins
+# These functions repeat what the Tcl lists and the procedures of pins.tcl
+# do with them, for the pin order check. A change to either side must be
+# made on both, and the check on a placed level shows any difference.
+
+def tcl_number(value):
+    """A value as Tcl reads it back from the generated script."""
+    return float(f"{value:.3f}")
+
+
+def tcl_round(value):
+    return math.floor(abs(value) + 0.5) * (1 if value >= 0 else -1)
+
+
+def expand(lines, ports):
+    """Port names of a pin group, buses lowest bit first; ports maps a bus to its bits and a port to None."""
+    names = []
+    for line in lines:
+        for item in line:
+            if isinstance(item, str):
+                if item not in ports:
+                    raise KeyError(f"no port {item}")
+                names.append(item)
+                continue
+            bits = ports.get(item[0])
+            if not bits:
+                raise KeyError(f"no bus {item[0]}")
+            if len(item) == 3:
+                bits = bits[item[1]:item[2] + 1]
+            names += [f"{item[0]}[{bit}]" for bit in bits]
+    return names
+
+
+def pin_at(name, edge, layer, position, bands, origin, over_block=False):
+    """Layer and track position of a pin, as place_pin_at in pins.tcl."""
+    if not over_block and layer in bands:
+        pitch, start, end = bands[layer]
+        phase = math.fmod(position - origin[edge], pitch)
+        if start <= phase <= end:
+            layer = STRAP_FREE[layer]
+    offset, pitch = PIN_TRACKS[layer]
+    position = offset + tcl_round((position - offset) / pitch) * pitch
+    return {"pin": name, "edge": EDGE_NAMES[edge], "layer": layer, "position": position}
+
+
+def spread(names, edge, start, end, bands, origin, upper_from=0.0):
+    """Pins spread over a section of an edge, as place_edge in pins.tcl."""
+    layers = EDGE_LAYERS[edge]
+    step = (end - start) / len(names)
+    pins = []
+    for index, name in enumerate(names):
+        position = start + (index + 0.5) * step
+        layer = layers[1] if position < upper_from else layers[index % 2]
+        pins.append(pin_at(name, edge, layer, position, bands, origin))
+    return pins
+
+
+def lane_pin_plan(width, upper_from, ports):
+    """Intended pins of the lane: name, edge, layer and position along the edge (um)."""
+    width = tcl_number(width)
+    upper_from = tcl_number(upper_from)
+    bands = {layer: tuple(tcl_number(value) for value in band) for layer, band in LANE_STRAPS.items()}
+    origin = {"bottom": LANE_MARGIN_X, "top": LANE_MARGIN_X}
+    pins = spread(expand(LANE_SOUTH, ports), "bottom", LANE_PIN_INSET, width - LANE_PIN_INSET, bands, origin)
+    west = expand(LANE_NORTH_WEST, ports)
+    east = expand(LANE_NORTH_EAST, ports)
+    north_to = width - LANE_PIN_INSET
+    split = LANE_NORTH_FROM + (north_to - LANE_NORTH_FROM) * len(west) / (len(west) + len(east))
+    pins += spread(west, "top", LANE_NORTH_FROM, split - CORE_CLK_GAP, bands, origin, upper_from)
+    pins.append(pin_at("core_clk", "top", "M5", split, bands, origin))
+    pins += spread(east, "top", split + CORE_CLK_GAP, north_to, bands, origin, upper_from)
+    return pins
+
+
+def top_port(lane_pin, lane):
+    """The top's port of a lane's south pin: dsp_votes[3] of lane 2 is dsp2_votes[3], lane_clk is lane_clk2."""
+    match = re.match(r"^(dsp|fe)_(\w+)(\[\d+\])?$", lane_pin)
+    if match:
+        return f"{match.group(1)}{lane}_{match.group(2)}{match.group(3) or ''}"
+    return f"{lane_pin}{lane}"
+
+
+def top_pin_plan(plan, lane_pins, ports):
+    """Intended pins of the top; a pin over a lane also names its lane and lane pin."""
+    bands = {layer: tuple(tcl_number(value) for value in band) for layer, band in top_straps(plan).items()}
+    origin = {"bottom": 0.0, "top": 0.0, "right": TOP_MARGIN_Y}
+    pins = []
+    for lane, place in enumerate(plan["lanes"]):
+        for lane_pin in lane_pins:
+            if lane_pin["edge"] != "south":
+                continue
+            pin = pin_at(top_port(lane_pin["pin"], lane), "bottom", lane_pin["layer"],
+                         tcl_number(place) + lane_pin["position"], bands, origin, over_block=True)
+            pin.update(lane=lane, lane_pin=lane_pin["pin"])
+            pins.append(pin)
+    core_clk, core_rst_n = plan["core_pins"]
+    pins.append(pin_at("core_clk", "bottom", "M5", tcl_number(core_clk), bands, origin))
+    pins.append(pin_at("core_rst_n", "bottom", "M5", tcl_number(core_rst_n), bands, origin))
+    pins += spread(expand(TOP_RIPPLE, ports), "bottom", *map(tcl_number, plan["ripple"]), bands, origin)
+    pins += spread(expand(TOP_RING, ports), "right", *map(tcl_number, plan["ring"]), bands, origin)
+
+    # Scan pins by chain, as the loops of TOP_PLAN: each lane's chains, then the top's own
+    groups = [(range(LANE_CHAINS * lane, LANE_CHAINS * lane + LANE_CHAINS), span)
+              for lane, span in enumerate(plan["scan_lanes"])]
+    groups.append((range(LANES * LANE_CHAINS, TOP_CHAINS), plan["scan_top"]))
+    for chains, span in groups:
+        names = [f"scan_{kind}[{chain}]" for chain in chains for kind in ("in", "out")]
+        pins += spread(names, "top", *map(tcl_number, span), bands, origin)
+    pins.append(pin_at("scan_en", "top", "M5", tcl_number((plan["trunk"][0] + plan["trunk"][1]) / 2), bands, origin))
+    return pins
+
+
 LANE_PINS = """
 global lane_width lane_height strap_bands
 set lane_width {width:.3f}
 set lane_height {height:.3f}
 
 # Supply straps (pitch, band to keep clear), as in the platform's grid
-set strap_bands {{M5 {{5.400 0.150 0.700}}}}
+set strap_bands {{{bands}}}
 
 source $::env(FLOW_SCRIPTS)/pins.tcl
 
 # South edge, in the neighbours' order: votes, base code, front end
-set south [concat \\
-  [bus dsp_votes] [bus dsp_code] \\
-  lane_rst_n lane_clk \\
-  [lrange [bus fe_code] 0 3] pi_fclk [lrange [bus fe_code] 4 7]]
-place_edge $south bottom 0.5 [expr {{$lane_width - 0.5}}]
+set south {south}
+place_edge $south bottom {inset:g} [expr {{$lane_width - {inset:g}}}]
 
 # North edge: broadcast buses west of core_clk, bank and status east of it
-set north_west [concat [bus history_word] [bus history_phase] history_load [bus ripple_window]]
-set north_east [concat \\
-  core_rst_n [bus bank_rdata] bank_ready bank_grant bank_rvalid bank_wnext bank_flush bank_lwrite \\
-  [bus bank_ltap] bank_swap [bus bank_bin] [bus bank_wdata] \\
-  cfg_adapt [bus cfg_mu] [bus cfg_deadzone] [bus cfg_hyst] \\
-  [bus stat_bin] [bus stat_swaps] [bus stat_repeats] [bus stat_drops] \\
-  scan_en [bus scan_in] [bus scan_out]]
+set north_west {north_west}
+set north_east {north_east}
 
 # Keep M3 pins east of the tap SRAM that the top places above the lane's
 # west end, which blocks M1 to M4, and put core_clk where the two groups
 # meet, so that each group gets the same pin pitch
 set north_from {north_from:.3f}
-set north_to [expr {{$lane_width - 0.5}}]
+set north_to [expr {{$lane_width - {inset:g}}}]
 set upper_from {upper_from:.3f}
 set pins [expr {{[llength $north_west] + [llength $north_east]}}]
 set split [expr {{$north_from + ($north_to - $north_from) * [llength $north_west] / $pins}}]
-place_edge $north_west top $north_from [expr {{$split - 0.3}}] $upper_from
+place_edge $north_west top $north_from [expr {{$split - {gap:g}}}] $upper_from
 place_pin_at core_clk top M5 $split
-place_edge $north_east top [expr {{$split + 0.3}}] $north_to $upper_from
+place_edge $north_east top [expr {{$split + {gap:g}}}] $north_to $upper_from
 """
 
 
@@ -447,7 +618,7 @@ TOP_PLAN = """
 global strap_bands
 
 # Supply straps (pitch, band to keep clear), as in pdn.tcl
-set strap_bands {{M5 {{{m5_pitch:.3f} {m5_from:.3f} {m5_to:.3f}}} M6 {{10.800 1.250 2.000}}}}
+set strap_bands {{{bands}}}
 
 source $::env(FLOW_SCRIPTS)/pins.tcl
 set block [ord::get_db_block]
@@ -504,11 +675,11 @@ place_pin_at core_clk bottom M5 {core_clk:.3f}
 place_pin_at core_rst_n bottom M5 {core_rst_n:.3f}
 
 # Ripple bus at the east end of the south edge, beside the sensor
-set ripple [concat rs_rst_n [lrange [bus rs_data] 0 7] rs_clk [lrange [bus rs_data] 8 15]]
+set ripple {ripple}
 place_edge $ripple bottom {ripple_from:.3f} {ripple_to:.3f}
 
 # Register ring on the east edge, below the history SRAM
-set ring [concat ring_clk ring_rst_n ring_in_valid [bus ring_in_data] ring_out_valid [bus ring_out_data]]
+set ring {ring}
 place_edge $ring right {ring_from:.3f} {ring_to:.3f}
 
 # Scan pins on the north edge, each lane's five chains over the lane
@@ -536,8 +707,7 @@ ARRANGEMENTS = {
 }
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Derive the lane and top outlines and write their floorplan scripts.")
+def add_layout_arguments(parser):
     parser.add_argument("--lane-stat", required=True, help="Yosys statistics of the lane")
     parser.add_argument("--lane-netlist", required=True, help="synthesized lane netlist")
     parser.add_argument("--top-stat", help="Yosys statistics of the top")
@@ -551,6 +721,16 @@ def main():
     parser.add_argument("--trunk-channel", type=float, default=PLAN_TRUNK_CHANNEL,
                         help="channel between lanes 3 and 4 (um), row and columns")
     parser.add_argument("--strip", type=float, help="die height above the lanes (um), row and columns")
+
+
+# The tap SRAMs sit over the lanes' west ends only in the row arrangements
+def north_upper_from(args):
+    return 0.5 if args.arrangement == "columns" else NORTH_PINS_FROM
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Derive the lane and top outlines and write their floorplan scripts.")
+    add_layout_arguments(parser)
     parser.add_argument("--lane-out", help="write only the lane's files, into this folder")
     parser.add_argument("--top-out", help="write only the top's files, into this folder")
     args = parser.parse_args()
@@ -562,10 +742,8 @@ def main():
     print(f"floorplan: {args.arrangement} die {plan['die_width']:.2f} x {plan['die_height']:.2f} um "
           f"({plan['die_width'] * plan['die_height']:.0f} um2), {plan['summary']}")
 
-    # The tap SRAMs sit over the lanes' west ends only in the row arrangements
-    north_from = 0.5 if args.arrangement == "columns" else NORTH_PINS_FROM
     if args.lane_out or not args.top_out:
-        lane_files(figures, Path(args.lane_out or Path(args.flow) / "canceller_lane"), north_from)
+        lane_files(figures, Path(args.lane_out or Path(args.flow) / "canceller_lane"), north_upper_from(args))
     if args.top_stat and (args.top_out or not args.lane_out):
         content = top_content(args, figures, plan)
         print(f"floorplan: top {content['top_utilization']:.1%} utilization outside the lanes")

@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 # Lower-left corners (um) of the lanes, the tap SRAMs by lane and the history SRAM
 set lane_places {0.000 49.680 99.360 149.040 200.880 250.560 300.240 349.920}
 set bank_places {{0.000 106.944 MY} {49.680 106.944 MY} {99.360 106.944 MY} {149.040 106.944 MY} {202.500 106.944 MY} {252.180 106.944 MY} {301.860 106.944 MY} {351.540 106.944 MY}}
-set history_place {426.708 64.530 R0}
+set history_place {426.924 64.560 R0}
 
 # Place a macro in the database
 # The lanes reach the die edge below the core and the SRAMs may reach
