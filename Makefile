@@ -211,22 +211,30 @@ ci:
 SIGNOFF_LANE_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 6
 
+# Thread counts of the full build
+# The placer and router give the same database only at the same thread
+# count: the lane at 4 threads is the database that lane-signoff-12 signed
+# (a clean checkout's lane matched it byte for byte through global route).
+# The top at 10 leaves room for the lane's sign-off beside it.
+LANE_CORES ?= 4
+TOP_CORES ?= 10
+
 lane-gds:
-	$(MAKE) lane-synth
-	$(MAKE) lane-place
-	$(MAKE) lane-cts
-	$(MAKE) lane-route
-	$(MAKE) lane-final
-	$(MAKE) lane-eco
-	$(MAKE) lane-views VIEW_STAGE=6_final FLOW_VARIANT=$(ECO_VARIANT)
+	$(MAKE) lane-synth NUM_CORES=$(LANE_CORES)
+	$(MAKE) lane-place NUM_CORES=$(LANE_CORES)
+	$(MAKE) lane-cts NUM_CORES=$(LANE_CORES)
+	$(MAKE) lane-route NUM_CORES=$(LANE_CORES)
+	$(MAKE) lane-final NUM_CORES=$(LANE_CORES)
+	$(MAKE) lane-eco NUM_CORES=$(LANE_CORES)
+	$(MAKE) lane-views VIEW_STAGE=6_final FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(LANE_CORES)
 
 top-gds:
-	$(MAKE) top-synth
-	$(MAKE) top-place
-	$(MAKE) top-cts
-	$(MAKE) top-route
-	$(MAKE) top-final
-	$(MAKE) top-eco
+	$(MAKE) top-synth NUM_CORES=$(TOP_CORES)
+	$(MAKE) top-place NUM_CORES=$(TOP_CORES)
+	$(MAKE) top-cts NUM_CORES=$(TOP_CORES)
+	$(MAKE) top-route NUM_CORES=$(TOP_CORES)
+	$(MAKE) top-final NUM_CORES=$(TOP_CORES)
+	$(MAKE) top-eco NUM_CORES=$(TOP_CORES)
 
 signoff-lane:
 	signoff run signoff/canceller_lane.toml -j $(SIGNOFF_LANE_JOBS) --out build/signoff/canceller_lane

@@ -107,7 +107,7 @@ export SETUP_SLACK_MARGIN ?= 20
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
-export TOP_M6_ADJUSTMENT ?= 0.12
+export TOP_M6_ADJUSTMENT ?= 0.10
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose
 
 # Assign layers by wire resistance

@@ -215,6 +215,25 @@ foreach inst [$block getInsts] {
 set nets [lsort -unique $nets]
 puts "ECO: $added cells added, [llength $nets] nets to route again"
 
+# Keep the base's route where the repair changed no cell
+# Any route of this size costs its first three passes in full (about an
+# hour at 10 threads), however few nets it routes.
+set changed [expr {$added > 0 || [llength $nets] > 0 || [dict size $cells] != [llength [$block getInsts]]}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {!$changed && [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+    set changed 1
+  }
+}
+if {!$changed} {
+  puts "ECO: no cell changed, the base's route is kept"
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit 0
+}
+
 # Route the touched nets again, keeping every other wire
 # The stubs come off for the route, as they were not there when the base
 # was routed, and go back on after it.

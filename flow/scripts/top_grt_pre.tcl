@@ -7,11 +7,13 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 source $::env(FLOW_SCRIPTS)/derate.tcl
 
-# Keep 12% of M6 in reserve, not the platform's 25%
+# Keep 10% of M6 in reserve, not the platform's 25%
 # (TOP_M6_ADJUSTMENT, config.mk). Over the SRAMs, which block M1 to M4,
 # M6 alone carries the east-west buses of the strip, without pin access or
 # vias from below, and the wider reserve left it one track short over the
-# SRAMs.
+# SRAMs. At 12% a GCell with nine M6 tracks kept seven, and the band
+# below tap SRAM 5, where an M5 pair's via stacks take M2 and M4, was one
+# short in three GCells (top-route-8).
 set_global_routing_layer_adjustment M6 $::env(TOP_M6_ADJUSTMENT)
 
 # Route the clock nets on M4 to M7
