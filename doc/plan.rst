@@ -34,13 +34,22 @@ cell counts.
    * - TAPS
      - 16, the nearest to the planned lane size (18,812 cells after synthesis; 15,053 at TAPS = 12)
    * - cells of one lane
-     - 23,000 (18,376 placed, run lane-place-1)
+     - 23,000 (18,937 after synthesis, 18,551 placed, run lane-fe-1)
    * - cells of the top's own logic
-     - 12,000 (17,525 placed, run top-place-1)
+     - 12,000 (17,905 after synthesis, 19,899 placed, run top-route-7)
    * - cells as placed, eight lanes and the top
-     - 196,000 (164,533 placed)
+     - 196,000 (168,307 placed)
    * - SRAMs
      - eight fakeram_256x64 (tap banks), one fakeram_256x128 (history)
+
+Placed counts are standard cells after detailed placement, tap cells left
+out. The design as placed is 168,307 cells, 14% under the planned 196,000
+(the first placements, lane-place-1 and top-place-1, gave 164,533). The
+shortfall comes from the lane. Its FIR and tap logic map to fewer ASAP7
+cells than the 0.09 um² average cell that the plan assumed, and no logic
+was added to reach a size (run lane-synth-1). The top's own logic is
+7,899 cells over its plan, which makes up only part of the 35,592 that
+the eight lanes fall short.
 
 The SRAM timing views are typical only (0.7 V, 25 C), so every path
 through an SRAM carries a 10% derate and its figures are estimates. The
@@ -772,13 +781,15 @@ Floorplan
 
 Utilization is the area of cells and macros over the area available to
 the level, measured on the placed design after the clock tree and repair.
-The top's available area is the die less the lane outlines. The targets,
-58% in the lanes and 52% at the top, are ceilings. An outline is sized
-from the area of the scan netlist times the growth that placement, the
-tree and repair add, plus the hold buffers on the SRAM inputs at the top.
+The top's available area is the die less the lane outlines. The targets
+are 58% in the lanes and 52% at the top. An outline is sized from the
+area of the scan netlist times the growth that placement, the tree and
+repair add, plus the hold buffers on the SRAM inputs at the top.
 
 The outlines come from scripts/floorplan.py, which reads the synthesized
-netlists of both levels (run lane-place-1 and top-place-1 settings).
+netlists of both levels. The table gives the figures of the committed
+outlines, from the lane's synthesis that lane-fe-1 was built from and the
+top's synthesis of top-route-7.
 
 .. list-table::
    :header-rows: 1
@@ -787,26 +798,32 @@ netlists of both levels (run lane-place-1 and top-place-1 settings).
      - Lane
      - Top
    * - synthesized cells
-     - 18,812 cells, 2,364 um²
-     - 17,547 cells
+     - 18,937 cells, 2,364 um²
+     - 17,905 cells, 2,322 um²
    * - scan netlist (SDFHx1 in place of plain flops)
-     - 1,817 scan flops, 2,496 um²
-     - 3,382 flops, 2,451 um²
-   * - growth in placement, tree and repair
-     - 1.15
-     - 1.15
+     - 1,818 scan flops, 2,497 um²
+     - 3,832 scan flops, 2,601 um²
+   * - growth in placement, tree and repair (the lane at RTL freeze, checks-6)
+     - 1.126
+     - 1.126
    * - hold buffers on the SRAM inputs
      -
      - 266 um²
    * - placed cells expected
-     - 2,871 um²
-     - 3,085 um²
+     - 2,811 um²
+     - 3,195 um²
    * - SRAMs, 8 × 702.2 um² and 1,404.5 um²
      -
      - 7,022 um²
    * - outline or available area
-     - 4,964 um² core, 57.8%
-     - 25,791 um², 39.2%
+     - 49.68 × 97.20 um die, 4,692 um² core, 59.9%
+     - 28,008 um² of the 447.12 × 149.04 um die, 36.5%
+
+The lane's outline is the shape on its grid within the 4,990 um² area goal
+that gives the smallest planned top, which puts it 1.9 points over its
+target (lane-fp-2). The top's height is set by the strip that routes, not
+by its content, so the top stays far under its target (see Attempts at
+the goal below).
 
 Outline
 ~~~~~~~
@@ -956,6 +973,18 @@ channel and a 47.52 um east column, and the top is at 36.1% after
 placement. You write its files with ``make floorplan-files``, which
 passes ``--arrangement row --strip 51.84``.
 
+The tap SRAMs sit flush with the north edge, 9.74 um above the lanes. The
+first detailed route of this die stopped on the history SRAM's pins,
+whose way out was blocked by an M5 supply pair 0.5 um west of them
+(top-route-7). The generator therefore keeps every SRAM's pin edge clear
+of the M5 pairs. It moves the history SRAM west until its pins lie at
+least 3 um east of the pair west of them, in steps of two sites until an
+M5 track is centred on the pin edge, and puts its y on the M4 grid, so
+that each 24 nm pin lies on an M4 track (top-route-8: off that grid,
+detailed route found no path to 120 of its pins). Tap SRAMs 4 to 7,
+whose pins lay 0.79 um from a pair, move 1.62 um east of their lanes'
+west ends.
+
 Placement
 ~~~~~~~~~
 
@@ -970,11 +999,12 @@ Placement
        7, touching the south edge
      - R0
    * - tap-bank SRAM N
-     - (x of lane N, 106.944), flush with the north edge, above the west
-       end of lane N with its pins facing east
+     - (x of lane N, 106.944) for lanes 0 to 3 and (x of lane N + 1.62,
+       106.944) for lanes 4 to 7, flush with the north edge, above the
+       west end of lane N with its pins facing east
      - MY
    * - tap-bank controller N
-     - strip, west of SRAM N, above the west half of lane N
+     - strip, east of SRAM N beside its pins, above lane N
      -
    * - delay line
      - strip, above lanes 4 and 5
@@ -993,11 +1023,12 @@ Placement
      - strip, above lanes 6 and 7
      -
    * - history SRAM
-     - (430.38, 64.53), flush with the north edge of the east column
+     - (426.924, 64.56), flush with the north edge of the east column,
+       its east edge 3.48 um inside the die
      - R0
    * - history collector, write and output registers
      - the east column west of the history SRAM's pins (x = 399.6 to
-       430.4) and the strip above lane 7
+       426.9) and the strip above lane 7
      -
    * - ripple receiver and FIFO
      - east column, south end, beside the rs pins
@@ -1006,11 +1037,12 @@ Placement
      - east column, under the history SRAM, beside the ring pins
      -
 
-Every SRAM has its pins facing west. R0 puts the read data of a tap-bank
-SRAM at its south end, nearest its lane, and MX puts the read data of the
-history SRAM at its north end, beside the strip where the history bus
-starts. The lanes sit in lane order in orientation R0, so their south
-pins are already in the neighbors' order. Inside a lane the votes enter
+Both SRAM macros have their pins on the west edge, with the read data at
+the south end. MY turns the pins of a tap-bank SRAM to the east, towards
+its controller in the strip, and keeps its read data at the south end,
+nearest its lane. The history SRAM in R0 faces west, towards the east
+column's logic. The lanes sit in lane order in orientation R0, so their
+south pins are already in the neighbors' order. Inside a lane the votes enter
 from the south and the window, history and bank words from the north. The
 FIR and the taps sit in the middle, and the code path and the lane_clk
 logic in the south-east corner beside the front-end pins.
@@ -1025,31 +1057,44 @@ Pins
      - Edge and layer
      - Order
    * - dspN_votes, dspN_code, lane_rst_nN, lane_clkN, feN_code, pi_fclkN
-     - south, under lane N, M5
+     - south, under lane N, on the layer and track of the lane pin (M3
+       and M5)
      - west to east: votes 0 to 111, code 0 to 7, lane_rst_n, lane_clk,
        fe_code 0 to 3, pi_fclk, fe_code 4 to 7
-   * - core_clk, core_rst_n
+   * - core_rst_n, core_clk
      - south, channel between lanes 3 and 4, M5
-     -
-   * - rs_data, rs_clk, rs_rst_n
-     - south, east column, M5
-     - rs_data 0 to 7, rs_clk, rs_data 8 to 15, rs_rst_n
+     - core_rst_n at x = 199.02 um, core_clk at 199.26 um
+   * - rs_rst_n, rs_data, rs_clk
+     - south, east column (x = 400.6 to 446.1 um), M3 and M5
+     - rs_rst_n, rs_data 0 to 7, rs_clk, rs_data 8 to 15
    * - ring_*
-     - east, under the history SRAM, M4
+     - east, under the history SRAM (y = 20.0 to 59.0 um), M4 and M6
+     - south to north: ring_clk, ring_rst_n, ring_in_valid, ring_in_data
+       0 to 7, ring_out_valid, ring_out_data 0 to 7
+   * - scan_in, scan_out
+     - north, M3 and M5
+     - scan_in and scan_out of each chain side by side, the chains of
+       lane N over lane N east of its tap SRAM, chains 40 to 45 over the
+       east column
+   * - scan_en
+     - north, above the trunk channel, M3
      -
-   * - scan_en, scan_in, scan_out
-     - north, between the SRAMs, M5
-     - the chains of lane N above lane N
 
 Because the lanes abut the south edge, a die pin sits directly below its
 lane pin. flow/scripts/pins.tcl writes the order. Pins are spread evenly
 over their section of an edge, alternating between M3 and M5 on the north
 and south edges and between M4 and M6 on the east and west edges, and a
-pin that would land on a supply strap moves two layers down. A lane's 132
-south pins and about 470 north pins then have at least two tracks each on
-its 49.248 um edges. From west to east the north pins are the bank group,
-status and configuration, scan, core_rst_n and core_clk near the middle,
-ripple_window and the history group.
+pin that would land on a supply strap moves two layers down (scan_en
+moves to M3 this way). A lane's 131 south pins and 470 north pins then
+have at least two tracks each on its 49.68 um edges. From west to east
+the lane's north pins are the history group and ripple_window, core_clk
+(x = 27.6 um), then core_rst_n, the bank group, configuration, status and
+scan. North pins on M3 are meant to stay east of x = 18.3 um, clear of
+the tap SRAM that covers M1 to M4 over the lane's west end, and those on
+M5 run along the whole edge (lane-fp-2). West of that line 21 pins
+(history_word 1 to 5, 53 to 58 and 106 to 110, ripple_window 26 to 30)
+land on an M5 strap and move to M3 all the same, and so does the lane's
+core_clk pin; the top reaches them under the SRAM's south edge.
 
 Clock structure
 ---------------
