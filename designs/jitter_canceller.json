@@ -138,7 +138,8 @@
       "+test=reset_sweep_io",
       "+test=reset_sweep_core",
       "+test=edges",
-      "+test=reset_history"
+      "+test=reset_history",
+      "+test=ring_reset_tap"
     ]
   },
   "spec": "doc/plan.rst",

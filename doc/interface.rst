@@ -631,7 +631,9 @@ request or pointer survives a reset of one side.
    * - ring_rst_n
      - the ring link and the ring side of the handshake; the core side of
        the handshake abandons an access in flight without a response.
-       Registers keep their values.
+       A history read or tap access that has already been started still
+       runs to its end in its unit, and the next access to that unit
+       waits until it has ended. Registers keep their values.
      - 30 ns
    * - rs_rst_n
      - ripple capture and the ripple FIFO on both sides; the delay line

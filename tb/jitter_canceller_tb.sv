@@ -101,7 +101,8 @@ module jitter_canceller_tb;
   localparam int CK_BOUNDARY = 25;
   localparam int CK_READBACK = 26;
   localparam int CK_FRESH = 27;
-  localparam int CK_COUNT = 28;
+  localparam int CK_ABANDONED = 28;
+  localparam int CK_COUNT = 29;
 
   typedef struct {
     int w [TAPS];
@@ -4016,6 +4017,133 @@ module jitter_canceller_tb;
     wait_ready();
   endtask
 
+  // Tap accesses abandoned by ring_rst_n while they wait for the SRAM clear
+  localparam int ABANDON_READ = 0;
+  localparam int ABANDON_MERGE = 1;
+  localparam int ABANDON_LIVE = 2;
+  localparam int WAIT_LANE = 5;
+
+  function automatic string abandoned_name(input int kind);
+    case (kind)
+      ABANDON_READ: return "read of bin 1";
+      ABANDON_MERGE: return "write to bin 1";
+      default: return "write to held bin 0";
+    endcase
+  endfunction
+
+  // Core reset, a tap access that waits for bank_ready, ring_rst_n while it waits, then a new access to the same bank
+  task automatic ring_reset_over_tap_access(input int kind, input bit new_write, input real core_length,
+                                            input real offset, input int round);
+    logic [15:0] marker;
+    logic [15:0] marker_address;
+    logic [15:0] old_address;
+    logic [15:0] old_data;
+    logic [15:0] new_address;
+    logic [15:0] new_data;
+    logic [15:0] value;
+    logic [7:0] status;
+    bit answered;
+    int unsolicited_before;
+    string new_name;
+    string label;
+    marker = 16'(16'h5a00 + round);
+    marker_address = 16'(tap_address(WAIT_LANE, 2, 1));
+    old_address = 16'(tap_address(WAIT_LANE, kind == ABANDON_LIVE ? 0 : 1, 0));
+    old_data = 16'(16'h1100 + round);
+    new_address = 16'(tap_address(WAIT_LANE, 1, 2));
+    new_data = 16'(16'h2200 + round);
+    new_name = new_write ? "write" : "read";
+    label = $sformatf("%s abandoned, then a %s, core_rst_n %0.0f ns, ring_rst_n %0.0f ns after the last byte",
+                      abandoned_name(kind), new_name, core_length, offset);
+
+    // Read a marker through the bank last, so that a stale answer is told apart from a cleared tap
+    reg_write(marker_address, marker);
+    reg_read(marker_address, value);
+    if (value != marker) fail($sformatf("marker tap read 0x%04h, written 0x%04h", value, marker));
+    else check_count[CK_REGISTER]++;
+
+    // Core reset, then the access that waits for bank_ready
+    @(posedge ring_clk);
+    #2.0;
+    pulse_resets(RESET_CORE, '0, core_length, 0.0, 0.0, 0.0);
+    reference_core_reset();
+    #20.0;
+    wait (!ring_lock);
+    ring_lock = 1;
+    unsolicited_before = unsolicited;
+    ring_send_raw(kind == ABANDON_READ ? 8'h00 : 8'h80, old_address[15:8], old_address[7:0], old_data[15:8],
+                  old_data[7:0], 5'b11111);
+
+    // Abandon it, then send the new access to tap 2 of bin 1
+    // A read carries data bytes too, which must be ignored.
+    #(offset - 1.0);
+    pulse_resets(RESET_RING, '0, 0.0, 30.0, 0.0, 0.0);
+    ring_lock = 0;
+    #20.0;
+    ring_raw(new_write, new_address, new_data, status, value, answered, 2000.0);
+    if (!answered) begin
+      fail($sformatf("%s: no response to the new access", label));
+    end else if (status != 8'h00 || value != 16'h0000) begin
+      fail($sformatf("%s: answered status 0x%02h data 0x%04h, expected 0x00 and 0x0000", label, status, value));
+    end else begin
+      check_count[CK_ABANDONED]++;
+    end
+    repeat (5) @(posedge ring_clk);
+    if (unsolicited != unsolicited_before) begin
+      fail($sformatf("%s: %0d response bytes with no access outstanding", label, unsolicited - unsolicited_before));
+    end else begin
+      check_count[CK_ABANDONED]++;
+    end
+
+    // Read back both targets, since the abandoned access runs to its end before the new one starts
+    reg_read(new_address, value);
+    if (value != (new_write ? new_data : 16'h0000)) begin
+      fail($sformatf("%s: tap 2 of bin 1 read 0x%04h, expected 0x%04h", label, value, new_write ? new_data : 16'h0000));
+    end else begin
+      check_count[CK_ABANDONED]++;
+    end
+    if (kind != ABANDON_READ) begin
+      reg_read(old_address, value);
+      if (value != old_data) begin
+        fail($sformatf("%s: tap 0 of bin %0d read 0x%04h, expected the abandoned write's 0x%04h", label,
+                       kind == ABANDON_LIVE ? 0 : 1, value, old_data));
+      end else begin
+        check_count[CK_ABANDONED]++;
+      end
+    end
+  endtask
+
+  // Ring resets over tap accesses that wait for the SRAM clear after core_rst_n
+  task automatic test_ring_reset_tap();
+    int round;
+    bring_up(0);
+    for (int l = 0; l < lane_count; l++) begin
+      go_lost(l, "");
+      code_mode[l] = CODE_BIN;
+      code_bin[l] = 0;
+      vote_mode[l] = VOTE_ZERO;
+    end
+    ripple_mode = RIPPLE_ZERO;
+    round = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      // Sweep ring_rst_n in ring_clk periods, alternating a new read and a new write
+      progress($sformatf("ring_reset_tap: %s abandoned, ring_rst_n 20 to 130 ns after its last byte",
+                         abandoned_name(kind)));
+      for (int step = 0; step < 12; step++) begin
+        ring_reset_over_tap_access(kind, step % 2 == 1, 50.0, 20.0 + 10.0 * step, round);
+        round++;
+      end
+
+      // Step core_rst_n by 1 ns across a ring_clk period, which moves the end of the SRAM clear against the new read
+      // one core_clk cycle at a time
+      progress($sformatf("ring_reset_tap: %s abandoned, core_rst_n 51 to 59 ns", abandoned_name(kind)));
+      for (int length = 51; length < 60; length++) begin
+        ring_reset_over_tap_access(kind, 1'b0, real'(length), 60.0, round);
+        round++;
+      end
+    end
+  endtask
+
   //--------------------------------------------------------------------------
   // Main sequence
   //--------------------------------------------------------------------------
@@ -4050,6 +4178,7 @@ module jitter_canceller_tb;
     check_name[CK_BOUNDARY] = "held bin at a bin boundary";
     check_name[CK_READBACK] = "held-bin tap read-back";
     check_name[CK_FRESH] = "fe_code blank, then the new stream, per reset";
+    check_name[CK_ABANDONED] = "access after an abandoned tap access";
     for (int i = 0; i < check_kinds; i++) check_count[i] = 0;
     for (int i = 0; i < queue_count; i++) read_used[i] = 0;
     for (int l = 0; l < lane_count; l++) begin
@@ -4125,6 +4254,7 @@ module jitter_canceller_tb;
       "reset_sweep_core": test_reset_sweep(1'b1);
       "edges": test_edges();
       "reset_history": test_reset_history();
+      "ring_reset_tap": test_ring_reset_tap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(300);

@@ -95,6 +95,9 @@ module register_file #(
   logic [7:0]  select_delay;
   logic [15:0] tap_value;
   logic        bank_done;
+  logic        hist_busy;
+  logic [7:0]  tap_busy;
+  logic        unit_busy;
 
   // Synchronize the ring side's crossing reset
   sync_2ff u_reset_sync (
@@ -279,10 +282,28 @@ module register_file #(
       hist_start <= 1'b0;
       tap_start <= 8'd0;
     end else begin
-      hist_start <= (state == DECODE) && is_hist && !is_write;
-      tap_start <= ((state == DECODE) && is_tap && !tap_unused) ? bank_select : 8'd0;
+      hist_start <= (state == DECODE) && is_hist && !is_write && !unit_busy;
+      tap_start <= ((state == DECODE) && is_tap && !tap_unused && !unit_busy) ? bank_select : 8'd0;
     end
   end
+
+  // Track the accesses that the history and the banks are serving
+  // A ring reset abandons an access here, but the unit still serves it.
+  // A new access to that unit waits in DECODE until its done pulse, so
+  // that the unit never takes a start in mid-access and the old done
+  // pulse is never taken as the new answer. These flags follow the
+  // units, which only a core reset clears.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      hist_busy <= 1'b0;
+      tap_busy <= 8'd0;
+    end else begin
+      hist_busy <= hist_start || (hist_busy && !hist_done);
+      tap_busy <= tap_start | (tap_busy & ~tap_done);
+    end
+  end
+
+  assign unit_busy = (is_hist && hist_busy) || (is_tap && |(tap_busy & bank_select));
 
   // Access sequence
   // A ring reset abandons the access here. A history or tap access that
@@ -308,7 +329,9 @@ module register_file #(
         end
 
         DECODE: begin
-          if (is_hist && !is_write) begin
+          if (unit_busy) begin
+            state <= DECODE;
+          end else if (is_hist && !is_write) begin
             state <= WAIT_HIST;
           end else if (is_tap && !tap_unused) begin
             state <= WAIT_TAP;
