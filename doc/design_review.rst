@@ -9,7 +9,9 @@ the forwarded-clock structure of the plan; that change has not had a
 review of its own. Rows R17 to R22 come from the review of the outline
 goals and the closure changes after RTL freeze (register file, broadcast
 copies, lane outline, forwarded-clock leaf, top outline), held before
-their runs.
+their runs. Row R23 was found while the mutant survivors were worked
+through after RTL freeze; its fix in the register file has had no review
+of its own.
 
 Architecture
 ------------
@@ -357,4 +359,19 @@ Closure after RTL freeze
      - Each outline attempt is derived from both bounds (height and the
        lane row's width) and judged at global route (runs/closure_1.rst).
      - the outline attempts' floorplan and global route figures.
-
+   * - R23
+     - high
+     - After a core reset, a tap access waits in its bank controller until
+       the SRAM clear ends. A ring reset then abandons it in the register
+       file, but the controller still serves it. A new access to the same
+       bank overwrote the controller's access registers in mid-access and
+       took the old access's done pulse as its answer: a read of a cleared
+       tap answered the previous access's data, and the abandoned write
+       went to the new access's tap.
+     - The register file marks the history and each bank busy from its
+       start pulse to its done pulse, clears the marks only on a core
+       reset, and holds a new access to a busy unit in DECODE. The
+       interface specification states the outcome under Resets.
+     - bench run ring_reset_tap (63 sequences; 31 failed checks on the
+       previous RTL, runs/bench_mutants_3.rst); top sign-off slack on the
+       register file.
