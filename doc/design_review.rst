@@ -10,8 +10,15 @@ review of its own. Rows R17 to R22 come from the review of the outline
 goals and the closure changes after RTL freeze (register file, broadcast
 copies, lane outline, forwarded-clock leaf, top outline), held before
 their runs. Row R23 was found while the mutant survivors were worked
-through after RTL freeze; its fix in the register file has had no review
-of its own.
+through after RTL freeze. Its fix in the register file had one review
+of its own before its run: the reviewer worked the cases of a done pulse
+that never comes, a done pulse beside the new start, overlapping resets
+in either order, double starts and the register writes during the hold,
+and ran a bounded formal check (depth 48) of the register file against
+stand-in models of the history and the banks with any latency and random
+resets. It found no failing case, and the same check fails on the
+register file before the fix at step 25. Timing was left to the top's
+run.
 
 Architecture
 ------------
