@@ -402,9 +402,90 @@ pins, unused reads or word order, and drew mutant 30 in its place::
   rtl/lane/history_window.sv:91: u_lane7.u_history_window.load_count[0] stuck at 1 in 'load_count == 2'd2',
   in the logic of u_lane7.u_history_window.valid (Yosys's $eq, pin A, bit 0 of 2)
 
-Mutant 30 survived and has not been worked through. Survivors 17 and 29
+Mutant 30 survived and is worked through below. Survivors 17 and 29
 are the ones explained above. signoff noted that the ten runs alone reach
 90.0% and 100.0%, so the new run caught no mutant that they missed.
+
+Top 30, history_window.sv:91
+----------------------------
+
+::
+
+  rtl/lane/history_window.sv:91: u_lane7.u_history_window.load_count[0] stuck at 1 in 'load_count == 2'd2',
+  in the logic of u_lane7.u_history_window.valid (Yosys's $eq, pin A, bit 0 of 2)
+
+The comparison with 2 can never be true, so ``valid`` of lane 7 rises one
+cycle late: in the cycle after the port register has held the third
+history load since the core reset, instead of in that cycle. ``valid``
+has a single load, the ``arm`` term of ``tap_adapt``, which also needs
+``adapt_q`` and ``ready_seen | ready_q``. The mutant can therefore drop
+only the lane's first update, and only if the lane has already seen
+``bank_ready`` when its third load arrives. ``load_count`` stops at 3 and
+is cleared only by the core reset, so both versions agree from the fourth
+load until the next core reset. The cases were taken in turn.
+
+- Load schedule. The history sends lane 7 a word once that word has been
+  written since the core reset (``full`` stays low for 4,096 cycles after
+  it), and the word depends only on ``window_index``, which counts from
+  the release, and on lane 7's DELAY. Ripple data, ALIGN, swaps, ring
+  traffic and the ring, rs and lane resets do not move the loads. DELAY
+  resets to 64 with the core, and at 64 lane 7 captures its first three
+  loads about 65, 81 and 97 ns after core_rst_n rises, while its captured
+  ``bank_ready`` rises at 262 ns, after the 256-cycle clear. Both versions
+  then start adapting on ``bank_ready``.
+- D at its lowest values and every phase of D modulo 16. A lower D only
+  brings the loads earlier, and the phase changes the slice, which both
+  versions take alike. The third load comes after ``bank_ready`` only if
+  DELAY is raised before the third load.
+- DELAY raised after a core reset. The register map requires ADAPT to be
+  0 while DELAY is written, and both registers reset with the core, so
+  two ring accesses must complete after the release. A scratch bench
+  sent the LCTRL write of lane 7 (ADAPT 0) and then the DELAY write
+  (1,000) at the first ring edge after the last response byte, with core_rst_n released from 20 ns before to 59.5 ns
+  after the first byte, in 0.5 ns steps (160 sequences). In the 92 in
+  which both accesses were answered 0x00, DELAY changed 160 to 205.5 ns
+  after the release, well after the third load (97 to 97.5 ns), and ADAPT
+  had already changed to 0 (40 to 85.5 ns). In the other 68 the LCTRL
+  write met the reset, was answered 0x01 and left ADAPT at 1, so the
+  DELAY write after it is the case below.
+- A core reset at the moment of a load clears ``load_count`` and
+  ``ready_seen`` together, and the count starts again at the release as
+  above.
+- A swap at the moment of the load. The controller grants nothing before
+  ``bank_ready``, and after it ``loading_next`` masks ``arm`` in both
+  versions alike.
+
+The mutant does show when DELAY is written while ADAPT is still 1, which
+the register map does not allow. The same scratch bench sent the DELAY
+write alone after the release. It was accepted in 92 of the 160
+sequences and landed 40 to 85.5 ns after the release, and lane 7 then
+took its third load 993 to 1,025.5 ns after the release, with ADAPT set
+and ``bank_ready`` seen, so ``arm`` differs there in all 92. The
+mutated netlist was not run on this sequence, and no bench test was
+written for it, because it lies outside the specified use.
+
+A monitor bound to lane 7 of the unmutated RTL counted, in each of the
+eleven bench runs with seed 1, the cycles that hold the third load since
+a core reset. All eleven runs passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Third loads
+     - ADAPT set
+     - ``bank_ready`` seen
+     - Update armed
+   * - the eleven bench runs
+     - 135
+     - 135
+     - 0
+     - 0
+
+No formal proof was tried. The argument rests on the ring's timing at the
+top (two 100 MHz accesses against 97 core_clk cycles), which a miter of
+``history_window`` or of the lane with free inputs does not hold, and the
+top with its SRAMs, ring link and register file was not set up for SBY.
 
 Bench time
 ----------
@@ -430,9 +511,10 @@ Not checked
 
 Only mutant 7 was proved formally. The arguments for 95 and 99 cross
 clock domains or rest on the top's reset structure, and those for 17, 27
-and 29 involve the 504-stage delay line or the tap SRAM. They rest on the
-RTL as read here and on the monitors over the bench runs. The ring-reset
-sequence was run on lane 5 only, with three kinds of abandoned access,
-and the bench run keeps to lane 5. Gate-level simulation was not run. The
-lane's mutant draw and the coverage check of either level were not run
-again.
+and 29 involve the 504-stage delay line or the tap SRAM. They rest on
+the RTL as read here and on the monitors over the bench runs. The
+argument for 30 also rests on ring timing measured by the scratch bench
+on the RTL at the specified clock rates only. The ring-reset sequence
+was run on lane 5 only, with three kinds of abandoned access, and the
+bench run keeps to lane 5. Gate-level simulation was not run. The lane's
+mutant draw and the coverage check of either level were not run again.
