@@ -215,6 +215,33 @@ foreach inst [$block getInsts] {
 set nets [lsort -unique $nets]
 puts "ECO: $added cells added, [llength $nets] nets to route again"
 
+# Route again the nets that the base's detailed route left in violation
+# Its last passes can stop on one or two violations (an M2 wire beside
+# tap SRAM 6 in top-route-8) that a new route of the net clears.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set drc_text ""
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set drc_text [read $file]
+  close $file
+} else {
+  puts "ECO: no report $drc_report, so no violations are taken from the base's route"
+}
+set drc_nets {}
+foreach name [regexp -all -inline {net:(\S+)} $drc_text] {
+  if {[string match net:* $name]} {
+    continue
+  }
+  set name [string map {\\ ""} $name]
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    lappend drc_nets $net
+  }
+}
+set drc_nets [lsort -unique $drc_nets]
+puts "ECO: [llength $drc_nets] nets in the base's route violations: [lmap net $drc_nets {$net getName}]"
+set nets [lsort -unique [concat $nets $drc_nets]]
+
 # Keep the base's route where the repair changed no cell
 # Any route of this size costs its first three passes in full (about an
 # hour at 10 threads), however few nets it routes.
