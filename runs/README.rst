@@ -626,3 +626,69 @@ area without fill, taps or macros.
      - 18,937 (synthesis)
      - 2,772
      - lane_fe_1.rst
+   * - lane-gds-3
+     - canceller_lane
+     - make lane-gds at 4 threads from a fresh clone of 26230fc (6,190 s): routed base, netlist, LEF, views and extraction identical to fe1 and fe1e
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - lane_gds_3.rst
+   * - bench-mutants-3
+     - jitter_canceller
+     - survivors worked through; new bench run ring_reset_tap fails 31 checks on the previous register file and passes on the fix (R23); top draw 27 of 30 and 20 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench_mutants_3.rst
+   * - handoff-1
+     - both
+     - make handoff and make handoff-readback on development databases (fe1e, top base); read-back passes in both modes at SS, TT and FF with the ICG gates opened in shift mode
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff_1.rst
+   * - top-route-8
+     - jitter_canceller
+     - committed row floorplan with lane fe1e (variant t1, 10 threads): DRT-0255 at the history SRAM's pins off the M4 grid; with the SRAM on the M4 and M5 grids global route overflowed by 4; M6 reserve 10% and the register file fix: global route 0 overflow, detailed route 64 passes to 1 violation
+     - +25.2 (global route, after repair)
+     - 0
+     -
+     - 0
+     - 1 (M2 spacing, tap SRAM 6)
+     - 17,868 (synthesis)
+     -
+     - top_route_8.rst
+   * - top-signoff-4
+     - jitter_canceller
+     - full signoff run on the routed base t1: SIGNOFF FAIL, 21 passed; setup -144.9 ps (13 lane_field endpoints), slew 5 pins, 1 routing violation; hold, fe_code window, LVS, DRC, IR pass
+     - -144.9
+     - -824.3
+     - +1.7 (FF)
+     -
+     - 1
+     - 16,414 (size check)
+     - 3,265.5
+     - closure_2.rst
+   * - checks-7
+     - jitter_canceller
+     - own checks and netsim on t1: flat func SS setup -144.8 ps; fe skew every lane -6.0 to +27.2 ps (SS), -4.4 to +14.5 ps (FF); scan shift 46 of 46, reset 18 of 18; top utilization 37.3%
+     - -144.8 (flat)
+     -
+     - +1.7 (flat, FF)
+     -
+     -
+     -
+     -
+     - closure_2.rst

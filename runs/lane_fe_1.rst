@@ -1,5 +1,5 @@
 Forwarded-clock window on the rebuilt lane (lane-signoff-10, lane-fe-1, lane-signoff-11)
-======================================================================================
+========================================================================================
 
 The rebuilt lane n49ue (lane-route-8), whose forwarded-clock leaf hangs
 from the lane_clk pin's net, was signed off in full first

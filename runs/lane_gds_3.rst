@@ -26,7 +26,7 @@ files were compared with it by checksum:
    * - canceller_lane_slow.lib, _typical.lib, _fast.lib
      - identical
    * - 6_final.spef after the ECO
-     - identical but for the *DATE line
+     - identical but for the ``*DATE`` line
    * - 6_final.odb and 6_final.gds after the ECO
      - differ in bytes; their netlist, extraction and abstract are the
        same, and the difference was not traced further

@@ -1,5 +1,5 @@
 Lane rebuilt from a clean checkout (lane-gds-2, lane-signoff-7, checks-3)
-========================================================================
+=========================================================================
 
 The build folder was empty on a new machine, so ``make lane-gds`` (8
 threads, the Makefile's default) rebuilt the lane from synthesis to the

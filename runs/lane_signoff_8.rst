@@ -1,5 +1,5 @@
 Lane rebuilt with the view slew limit, and its window ECO (lane-gds-3, lane-signoff-8, lane-eco-3, lane-signoff-9)
-===============================================================================================================
+==================================================================================================================
 
 lane-gds-3 is ``make lane-gds`` (8 threads) on a new machine, with two
 changes since lane-signoff-7: the flow repairs the DSP inputs' hold 20 ps

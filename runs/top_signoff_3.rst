@@ -1,5 +1,5 @@
 Top with the lane's slew limit: route, quick sign-off and an ECO that did not finish (top-route-6, top-base-q3, flat-3, top-eco-4)
-================================================================================================================================
+==================================================================================================================================
 
 The top was rebuilt on a new machine (``make top-gds``, 8 threads) against
 the lane of lane-gds-3, whose views now give every data input a 120 ps

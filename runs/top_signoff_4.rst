@@ -1,5 +1,5 @@
 Top: held broadcast registers tried and dropped, routed ECO on the extraction (top-place-7, ecot-1, top-eco-5, top-signoff-3)
-===========================================================================================================================
+=============================================================================================================================
 
 The routed top of top-route-6 (runs/top_signoff_3.rst, variant base, 8
 threads) missed setup by 115.1 ps at SS, on the register file's decode

@@ -32,6 +32,7 @@ proc unannotated_drivers {check} {
     fail $check "no driver count in report_parasitic_annotation"
   }
   set loaded {}
+  set ::port_driven_unannotated 0
   foreach line [split $text "\n"] {
     if {[regexp {^Found \d+ } $line] || [string trim $line] eq ""} {
       continue
@@ -45,6 +46,16 @@ proc unannotated_drivers {check} {
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq "NULL" || $net eq ""} {
+      continue
+    }
+    # A lane input that abuts its die pin has no driver pin of its own
+    # The top's half of such a net has no wire, and OpenSTA does not hang
+    # the lane's extraction of it on the top's port, with one load (the
+    # dsp pins) or two (lane_clk since lane-fe-1). Those nets are the
+    # sign-off tool's parasitics row; every other net must be annotated.
+    if {[string match u_lane* [get_full_name $net]] &&
+        [get_pins -quiet -of_objects $net -filter "direction==output"] eq ""} {
+      incr ::port_driven_unannotated
       continue
     }
     if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
@@ -133,6 +144,7 @@ proc load_timing {check mode} {
       read_spef $lane_spef
     }
     set missing [unannotated_drivers $check]
+    summary "$::port_driven_unannotated lane inputs driven across an abutting pin, without parasitics on the top side"
     if {[llength $missing]} {
       fail $check "[llength $missing] loaded drivers without parasitics, first [lindex $missing 0]"
     }
