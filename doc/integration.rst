@@ -18,13 +18,13 @@ register map are given in the Interface specification, and the design
 in the Jitter canceller specification. Both are cited below by section.
 
 The lane partition is signed off (lane-signoff-12, flow variant fe1e).
-The top is not. Its newest full sign-off run (top-signoff-3) was made on
-an earlier floorplan with the previous lane and ended in SIGNOFF FAIL.
-The floorplan that this guide describes has been placed and globally
-routed (top-row-1, top-route-7), its detailed route has not converged,
-and its committed version has not been routed. The figures of the top
-below are therefore from earlier runs, each named beside its figure, and
-will change with the top's sign-off.
+The top is not. It is routed on the floorplan that this guide describes
+(top-route-8, flow variant t1), and its full sign-off run (top-signoff-4)
+ended in SIGNOFF FAIL on setup at SS (-144.9 ps on the register file's
+field select), slew on 5 pins and one routing violation, which the
+routed ECO repairs; hold, the front-end window, LVS, DRC and IR drop
+pass. Figures of the top below name their runs and will change with the
+top's sign-off.
 
 Placing the block
 -----------------
@@ -502,8 +502,8 @@ column.
      - lane-signoff-12
    * - clock slew at TT
      - 60 ps
-     - 58.0 ps
-     - top-signoff-3 (earlier floorplan)
+     - 42.1 ps
+     - top-signoff-4
 
 Port budgets
 ~~~~~~~~~~~~
@@ -592,17 +592,17 @@ and hold that none is more than 40 ps early, less the uncertainty.
      - +10.4 ps, +3.0 ps
      - +9.5 ps, +17.3 ps
      - lane-fe-1
-   * - top with the previous lane, through its view, hold slack
-     - -8.9 ps
-     -
-     - top-signoff-3
-   * - top with the previous lane, flat, skew with common-path credit
-     - -2.6 to +34.9 ps
-     - -4.7 to +16.3 ps
-     - checks-6
+   * - top, through the lane's view, setup and hold slack
+     - +10.4 ps, +3.0 ps
+     - +9.5 ps, +17.3 ps
+     - top-signoff-4
+   * - top, flat, every lane's skew with common-path credit
+     - -6.0 to +27.2 ps
+     - -4.4 to +14.5 ps
+     - checks-7
 
-The top has not yet been timed with the current lane, and the window at
-the block's pins is not signed off. Through a Liberty view the clock
+The top's sign-off run with the current lane passes the window at every
+lane (top-signoff-4), though the top as a whole is not signed off. Through a Liberty view the clock
 path that code and pi_fclkN share inside the lane gets no common-path
 credit, which costs a few picoseconds of the window (Design review, row
 R16).
@@ -806,16 +806,16 @@ is outside this budget.
      - lane-signoff-12
    * - top static IR drop
      - 2.5%
-     - VDD 1.95%, VSS 1.74%
-     - top-signoff-3 (earlier floorplan and lane)
+     - VDD 1.63%, VSS 1.19%
+     - top-signoff-4
    * - lane power at the workload, TT
      -
      - 8.01 mW
      - lane-signoff-12
    * - block power at the workload, TT
      -
-     - 113.4 mW
-     - top-signoff-3 (earlier floorplan and lane)
+     - 112.5 mW
+     - top-signoff-4
 
 The block's figure counts the SRAMs at 1.5 mW for each 256x64 and 3.0 mW
 for the 256x128, on top of the cell power of the workload run.
@@ -878,16 +878,13 @@ views:
   same reason, and hung on the register tree beside their controllers
   afterwards.
 - The SRAM power is a fixed figure per macro (see Power).
-- The window through the lane's Liberty view (lane-fe-1) is an estimate
-  until the top's sign-off reads it.
 
 Open items
 ----------
 
 The top's open items are listed with their figures in the project's
-pending list. Those that you will see at your level are the setup and
-hold misses of top-signoff-3 on the earlier floorplan (setup -115.1 ps at
-SS, hold -8.9 ps on the fe codes at SS and -6.6 ps at FF), the die area
-(66,639 um² against a goal of 59,600 um²) and the detailed route of the
-committed floorplan. The views of ``make handoff`` are final only once the
+pending list. Those that you will see at your level are the setup
+miss of top-signoff-4 (-144.9 ps at SS inside the register file, which
+the routed ECO repairs), the die area (66,639 um² against a goal of
+59,600 um²) and the top's utilization. The views of ``make handoff`` are final only once the
 top's sign-off run ends in SIGNOFF PASS.
