@@ -229,15 +229,25 @@ module register_file #(
 
   // Select each lane's field in FETCH
   // The status buses come from all eight lanes across the die, so the
-  // field is picked beside each lane first and the lane in DECODE.
-  always_ff @(posedge core_clk) begin
-    for (int index = 0; index < 8; index++) begin
-      lane_field[index] <= ({16{field_select[0]}} & {10'd0, cfg_hyst[index], cfg_mu[index], cfg_adapt[index]})
-                         | ({16{field_select[1]}} & {9'd0, cfg_deadzone[index]})
-                         | ({16{field_select[2]}} & {4'd0, delay[index]})
-                         | ({16{field_select[3]}} & {10'd0, stat_bin[index]})
-                         | ({16{field_select[4]}} & stat_swaps[index])
-                         | ({16{field_select[5]}} & {stat_drops[index], stat_repeats[index]});
+  // field is picked beside each lane first and the lane in DECODE. Each
+  // lane decodes its own copy of the field select, which synthesis must
+  // not merge: one copy for all eight lanes reached its 128 gates through
+  // five buffers and missed setup by 145 ps at SS (top-signoff-4).
+  for (genvar index = 0; index < 8; index++) begin : gen_field
+    logic [5:0] copy;
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      copy <= (offset < 4'd5) ? (6'd1 << offset) : 6'b100000;
+    end
+
+    always_ff @(posedge core_clk) begin
+      lane_field[index] <= ({16{copy[0]}} & {10'd0, cfg_hyst[index], cfg_mu[index], cfg_adapt[index]})
+                         | ({16{copy[1]}} & {9'd0, cfg_deadzone[index]})
+                         | ({16{copy[2]}} & {4'd0, delay[index]})
+                         | ({16{copy[3]}} & {10'd0, stat_bin[index]})
+                         | ({16{copy[4]}} & stat_swaps[index])
+                         | ({16{copy[5]}} & {stat_drops[index], stat_repeats[index]});
     end
   end
 
