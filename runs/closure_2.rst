@@ -77,11 +77,13 @@ The remaining setup miss is one path shape::
 field_select is one 6-bit register that selects the field of all eight
 lanes' status registers, which sit beside their lanes across 400 um, so
 bit 4 reaches 128 AND-OR gates through five repair buffers (670 ps).
-Global route had read +25 ps there after repair. Giving each lane its
-own copy of field_select would cut the net at its cause; Yosys merged the
-eight copies back into one in a trial synthesis of the register file
-(a keep attribute on the wire does not stop it), so that change was not
-made. The routed ECO repairs the path by resizing (below).
+Global route had read +25 ps there after repair. Each lane now
+decodes its own copy of field_select from the captured offset (commit
+be5f7de). Yosys merged the eight copies back into one in a first trial,
+since a keep attribute on the wire does not stop it; on the always_ff
+block it does, and the t2 synthesis holds the 48 flops. The top bench
+passes on it; it has not been placed and routed. On t1 the routed ECO
+repairs the path by resizing (below).
 
 Own checks on t1 (checks-7)
 ---------------------------

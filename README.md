@@ -84,8 +84,9 @@ Open items are listed in signoff/pending with their figures:
   parasitics and fails on any other net without them.
 - Setup at SS on the routed base t1: -144.9 ps on 13 endpoints, from one
   field-select register to the status fields beside all eight lanes. The
-  routed ECO repairs it on the base's extraction; the cause (one register
-  for 128 gates across the die) stays until each lane takes its own copy.
+  routed ECO repairs it on the base's extraction. The cause, one register
+  for 128 gates across the die, is fixed in the RTL since commit be5f7de
+  (a copy for each lane), which has not yet been placed and routed.
 - Slew over the limit on 5 pins and one M2 spacing violation at tap SRAM
   6 on t1, which the ECO repairs and routes again.
 - The top's die area: 66,639 um2 against 59,600 um2, and with it the
