@@ -692,3 +692,25 @@ area without fill, taps or macros.
      -
      -
      - closure_2.rst
+   * - lane-signoff-13
+     - canceller_lane
+     - full signoff run of fe1e again, after the register file's fix had made the top's levels check find lane-signoff-12 older than the RTL: SIGNOFF PASS
+     - +3.24 (fe_code)
+     - 0
+     - +4.11 (fe_code, SS)
+     -
+     - 0
+     - 18,937 (synthesis)
+     - 2,772
+     - closure_2.rst
+   * - top-eco-8
+     - jitter_canceller
+     - routed ECO on t1 (variant t1e, 8 threads): 222 cells added, field-select path +32.5 ps on the base's extraction; detailed route 7,378, 1,038, 586, 64, 38, 38, 38, 8, 8 violations, stopped at 2 h 14 min for the end of the session; no routed database
+     - +32.5 (before route, base extraction)
+     - 0
+     -
+     -
+     - 8 (not finished)
+     -
+     -
+     - closure_2.rst

@@ -116,6 +116,45 @@ parasitics still fails it. Results on t1:
    * - four-state reset (netsim)
      - top 18 of 18 control outputs known at reset release: PASS
 
+Routed ECO on t1 (top-eco-8)
+----------------------------
+
+``make top-eco FLOW_VARIANT=t1 ECO_VARIANT=t1e NUM_CORES=8`` started from
+t1's routed database and its extraction. The flow's own report before the
+repair read the same setup miss as sign-off (-144.8 ps, TNS -824.3 ps)
+and four slew misses. The repair inserted 218 slew buffers, resized 11
+cells and added one buffer on the field-select path (+32.5 ps after
+repair, on the base's extraction) and 3 hold buffers. With the stubs, the
+clock nets with a non-default rule, 16 nets split inside a pin and the
+one net of the base's route violation, 1,682 nets were left to route::
+
+   ECO: 222 cells added, 453 nets to route again
+   ECO: 1 nets in the base's route violations: net8219
+   ECO: 1682 nets to route, abutting pin pairs included
+
+Its detailed route at 8 threads read 7,378, 1,038, 586, 64 and 38
+violations after its first five passes, then held at 38 in the guide-tile
+passes. The next passes read 8, 8 and 3
+violations at 90% of the following pass, when the run was stopped at 2 h
+14 min for the end of the working session. No routed ECO database was
+written; its repaired database before the route
+(t1e/5_4_eco_repaired.odb) is kept, so a later route can start there.
+The ECO has no extraction and no sign-off run.
+
+Time of a full build
+--------------------
+
+From this round's runs, a ``make signoff`` at its thread counts would
+take: the lane to its views 1 h 43 min (lane-gds-3); the top from
+synthesis to its routed base and GDS about 2 h 6 min (t1: synthesis to
+global route 28 min, detailed route 1 h 40 min, of which the last 40
+passes, about 35 minutes, held one violation); the top ECO over 2 hours
+so far; the top's sign-off 1 h 8 min at 6 jobs (mutants 53 min and DRC
+60 min of it, side by side). That is more than six hours. The ECO's
+route is the cost to cut first: it keeps the base's route when its
+repair changes no cell, so a base that arrives clean (the field-select
+copies of be5f7de aim at its setup miss) takes it off the critical path.
+
 Not checked in this round
 -------------------------
 

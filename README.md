@@ -22,7 +22,7 @@ review is in [doc/design_review.rst](doc/design_review.rst).
 The lane is rebuilt at 49.680 x 97.200 um (4,829 um2, within its 4,990
 um2 goal) with the forwarded-clock cells one row per output and the
 lane_clk root beside its pin. Its full `signoff run` on that build
-(flow variant fe1e) ends in `SIGNOFF PASS` (lane-signoff-12). A clean
+(flow variant fe1e) ends in `SIGNOFF PASS` (lane-signoff-12, and again after the register file's fix, lane-signoff-13). A clean
 checkout's `make lane-gds` at 4 threads, the thread count that `make
 signoff` now uses for the lane, rebuilt the same routed database, netlist,
 views and extraction (lane-gds-3).
@@ -36,8 +36,9 @@ FAIL`: hold at every corner, the fe_code window through the lane's view
 setup misses by 144.9 ps at SS on 13 endpoints of the register file's
 field select, 5 pins are over their slew limit, and one M2 spacing
 violation is left at tap SRAM 6. The routed ECO (top-eco-8) repairs the
-setup path and the slew on the base's extraction and routes the
-violating net again; it has no sign-off run yet. The top's die-area goal
+setup path and the slew on the base's extraction; its detailed route was
+stopped at 8 violations after 2 h 14 min, so it has no routed database
+and no sign-off run. The top's die-area goal
 (59,600 um2) stays a miss: every attempt at it overflowed at global
 route (runs/top_outline_1.rst). A clean `make signoff` from a fresh
 clone has not been run. The RTL is frozen at commit fc11c3c: after it,
@@ -70,7 +71,7 @@ from the run named beside it (see [runs/](runs/README.rst)).
 | Top DRC, LVS | clean | LVS 7 of 7; DRC deck 0 violations on 135 of 675 windows | top-signoff-4 |
 | Top power at the workload | | 112.5 mW (TT) | top-signoff-4 |
 | Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46 (18,385 scan flops); control outputs known: lane 8 of 8, top 18 of 18 (lane fe1e, top t1) | checks-7 |
-| CI on a fresh clone | 180 min | 16 min 20 s (commit e8af07f); 19 min 10 s (commit 7ce7d61) beside a top route at 10 threads and a lane sign-off run | |
+| CI on a fresh clone | 180 min | 22 min 4 s (commit be5f7de) beside a top ECO route at 8 threads and a lane sign-off run; 18 min 50 s (commit af6c7de) beside a top route | |
 
 Open items are listed in signoff/pending with their figures:
 
@@ -84,11 +85,15 @@ Open items are listed in signoff/pending with their figures:
   parasitics and fails on any other net without them.
 - Setup at SS on the routed base t1: -144.9 ps on 13 endpoints, from one
   field-select register to the status fields beside all eight lanes. The
-  routed ECO repairs it on the base's extraction. The cause, one register
+  routed ECO repairs it on the base's extraction (its route was not
+  finished). The cause, one register
   for 128 gates across the die, is fixed in the RTL since commit be5f7de
   (a copy for each lane), which has not yet been placed and routed.
 - Slew over the limit on 5 pins and one M2 spacing violation at tap SRAM
-  6 on t1, which the ECO repairs and routes again.
+  6 on t1, which the unfinished ECO repairs and routes again.
+- `make signoff` from a fresh clone has not been run. From this
+  session's runs its stages add up to more than six hours, most of it in
+  the top ECO's route (runs/closure_2.rst).
 - The top's die area: 66,639 um2 against 59,600 um2, and with it the
   top's utilization of 37.3% against 52%.
 
@@ -110,8 +115,8 @@ lock,design,bench,coverage,mutants` on both levels; the lane's flow through
 placement with its constraint, macro and supply checks; the floorplan and
 scan check on the placed lane and the tests that show each check failing
 on a bad input; the top's synthesis; and `signoff run --early` on both
-levels. On a fresh clone of commit 7ce7d61 with an empty HOME it took 19 min
-10 s of wall time, beside a top route and a lane sign-off run on the
+levels. On a fresh clone of commit be5f7de with an empty HOME it took 22 min
+4 s of wall time, beside a top ECO route and a lane sign-off run on the
 same machine.
 
 ## Layout of the repository
