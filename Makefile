@@ -208,8 +208,9 @@ ci:
 # flow, and the top's beside the own checks. A failing step does not stop
 # the later ones. The wall time goes to build/signoff/make_signoff.txt.
 .PHONY: lane-gds top-gds signoff-lane signoff-top signoff-scripts signoff
+# The top's sign-off runs beside the own checks alone (2 threads each)
 SIGNOFF_LANE_JOBS ?= 4
-SIGNOFF_TOP_JOBS ?= 6
+SIGNOFF_TOP_JOBS ?= 10
 
 # Thread counts of the full build
 # The placer and router give the same database only at the same thread
@@ -236,11 +237,13 @@ top-gds:
 	$(MAKE) top-final NUM_CORES=$(TOP_CORES)
 	$(MAKE) top-eco NUM_CORES=$(TOP_CORES)
 
+# Each level's figures go to runs/signoff.csv (--record), whose record
+# check otherwise compares them with an earlier run's
 signoff-lane:
-	signoff run signoff/canceller_lane.toml -j $(SIGNOFF_LANE_JOBS) --out build/signoff/canceller_lane
+	signoff run signoff/canceller_lane.toml -j $(SIGNOFF_LANE_JOBS) --record --out build/signoff/canceller_lane
 
 signoff-top:
-	signoff run signoff/jitter_canceller.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/jitter_canceller
+	signoff run signoff/jitter_canceller.toml -j $(SIGNOFF_TOP_JOBS) --record --out build/signoff/jitter_canceller
 
 signoff-scripts:
 	status=0; \

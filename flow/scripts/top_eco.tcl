@@ -50,6 +50,35 @@ proc ::eco_report {label} {
 }
 ::eco_report before
 
+# Keep the base's route when it already meets every limit that this ECO
+# repairs. Its view of the base is sign-off's: on the routed base t1 it
+# read -144.8 ps of setup, +1.7 ps of hold and the same five slew pins as
+# top-signoff-4. Any repair costs a detailed route of the whole die (the
+# first passes of top-eco-8 took over an hour at 8 threads, however few
+# nets it routed), so the margins below apply only once a limit fails.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set drc_text ""
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set drc_text [read $file]
+  close $file
+} else {
+  puts "ECO: no report $drc_report, so no violations are taken from the base's route"
+}
+set base_misses [dict create \
+  setup [sta::endpoint_violation_count max] \
+  hold [sta::endpoint_violation_count min] \
+  slew [sta::max_slew_violation_count] \
+  capacitance [sta::max_capacitance_violation_count] \
+  route [llength [regexp -all -inline {net:\S+} $drc_text]]]
+puts "ECO: the base misses its limits at [join [lmap {name count} $base_misses {list $count $name}] {, }]"
+if {[tcl::mathop::+ {*}[dict values $base_misses]] == 0} {
+  puts "ECO: the base meets every limit, so its route is kept"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit 0
+}
+
 # Note every cell's master and place
 set cells {}
 foreach inst [$block getInsts] {
@@ -155,8 +184,12 @@ puts "ECO: $rehung registers hung on a leaf of their clock"
 
 # Repair with margins below the limits
 # Detailed route then routes the repaired nets again, and its wires differ
-# a little from those extracted here.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# a little from those extracted here. The base flow's slew and capacitance
+# margin of 20% allows for placement-estimated wires against routed ones;
+# here the wires are the routed ones but for the repaired nets, so half of
+# it is kept. At 20%, top-eco-8 buffered 230 nets for 5 pins over.
+set eco_design_margin 10
+repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -218,15 +251,6 @@ puts "ECO: $added cells added, [llength $nets] nets to route again"
 # Route again the nets that the base's detailed route left in violation
 # Its last passes can stop on one or two violations (an M2 wire beside
 # tap SRAM 6 in top-route-8) that a new route of the net clears.
-set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
-set drc_text ""
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set drc_text [read $file]
-  close $file
-} else {
-  puts "ECO: no report $drc_report, so no violations are taken from the base's route"
-}
 set drc_nets {}
 foreach name [regexp -all -inline {net:(\S+)} $drc_text] {
   if {[string match net:* $name]} {
