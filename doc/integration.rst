@@ -17,14 +17,16 @@ block, connects it and signs off around it. What the ports do and the
 register map are given in the Interface specification, and the design
 in the Jitter canceller specification. Both are cited below by section.
 
-The lane partition is signed off (lane-signoff-12, flow variant fe1e).
-The top is not. It is routed on the floorplan that this guide describes
-(top-route-8, flow variant t1), and its full sign-off run (top-signoff-4)
-ended in SIGNOFF FAIL on setup at SS (-144.9 ps on the register file's
-field select), slew on 5 pins and one routing violation, which the
-routed ECO repairs; hold, the front-end window, LVS, DRC and IR drop
-pass. Figures of the top below name their runs and will change with the
-top's sign-off.
+The lane partition is signed off (lane-signoff-12, flow variant fe1e,
+and its rebuild from a fresh clone in make-signoff-1, with the same
+layout and views). The top is not. Its best routed database (flow
+variant t2e, top-route-9 and its ECO top-eco-9) is on the floorplan that
+this guide describes, and its full sign-off run (top-signoff-5) ended in
+SIGNOFF OPEN: timing at every corner and mode, the front-end window, LVS,
+DRC and IR drop pass, and what is open is 11 lane pins over the lanes'
+input slew limit, the die-area goal and two rows where the sign-off tool
+misreads the abutting pins (see Open items). Figures of the top below
+name their runs and will change with the top's sign-off.
 
 Placing the block
 -----------------
@@ -490,20 +492,20 @@ column.
      - Run
    * - core_clk insertion delay, pin to registers, top and lanes
      - 600 ps
-     - 511.8 ps at SS, 323.5 ps at FF
-     - checks-6 (earlier floorplan)
+     - 464.5 ps at SS, 295.0 ps at FF
+     - checks-8
    * - core_clk skew, top and lanes
      - 100 ps
-     - 50.8 ps at SS, 44.3 ps at FF
-     - checks-6 (earlier floorplan)
+     - 41.9 ps at SS, 41.0 ps at FF
+     - checks-8
    * - lane_clk skew in a lane
      - 80 ps
      - 61.6 ps at SS
-     - lane-signoff-12
+     - lane-signoff-12, checks-8
    * - clock slew at TT
      - 60 ps
-     - 42.1 ps
-     - top-signoff-4
+     - 32.5 ps
+     - top-signoff-5
 
 Port budgets
 ~~~~~~~~~~~~
@@ -594,15 +596,15 @@ and hold that none is more than 40 ps early, less the uncertainty.
      - lane-fe-1
    * - top, through the lane's view, setup and hold slack
      - +10.4 ps, +3.0 ps
-     - +9.5 ps, +17.3 ps
-     - top-signoff-4
+     - +9.5 ps, hold passes (+5.9 ps is the worst hold at FF)
+     - top-signoff-5
    * - top, flat, every lane's skew with common-path credit
      - -6.0 to +27.2 ps
      - -4.4 to +14.5 ps
-     - checks-7
+     - checks-8
 
 The top's sign-off run with the current lane passes the window at every
-lane (top-signoff-4), though the top as a whole is not signed off. Through a Liberty view the clock
+lane (top-signoff-5), though the top as a whole is not signed off. Through a Liberty view the clock
 path that code and pi_fclkN share inside the lane gets no common-path
 credit, which costs a few picoseconds of the window (Design review, row
 R16).
@@ -715,18 +717,18 @@ chains straight to its pins, and no chain crosses a level.
    * - 40 to 43
      - top
      - core_clk
-     - 909, 910, 909, 910
-     - top-route-7 (r5184h)
+     - 922, 922, 922, 923
+     - checks-8 (t2e)
    * - 44
      - top
      - rs_clk
      - 138
-     - top-route-7 (r5184h)
+     - checks-8 (t2e)
    * - 45
      - top
      - ring_clk
      - 56
-     - top-route-7 (r5184h)
+     - checks-8 (t2e)
 
 The longest chain takes 910 shift cycles to load, 9.1 us at 100 MHz. Run
 core_clk, rs_clk, ring_clk and all lane_clkN during shift, because each
@@ -806,16 +808,16 @@ is outside this budget.
      - lane-signoff-12
    * - top static IR drop
      - 2.5%
-     - VDD 1.63%, VSS 1.19%
-     - top-signoff-4
+     - 1.63% on the worse rail
+     - top-signoff-5
    * - lane power at the workload, TT
      -
      - 8.01 mW
      - lane-signoff-12
    * - block power at the workload, TT
      -
-     - 112.5 mW
-     - top-signoff-4
+     - 112.4 mW
+     - top-signoff-5
 
 The block's figure counts the SRAMs at 1.5 mW for each 256x64 and 3.0 mW
 for the 256x128, on top of the cell power of the workload run.
@@ -883,8 +885,12 @@ Open items
 ----------
 
 The top's open items are listed with their figures in the project's
-pending list. Those that you will see at your level are the setup
-miss of top-signoff-4 (-144.9 ps at SS inside the register file, which
-the routed ECO repairs), the die area (66,639 um² against a goal of
-59,600 um²) and the top's utilization. The views of ``make handoff`` are final only once the
-top's sign-off run ends in SIGNOFF PASS.
+pending list. Those that you will see at your level are the slew at 11
+lane inputs of the history and window broadcasts (up to 152.8 ps against
+the 120 ps that the lane's Liberty covers, top-signoff-5; flat timing
+through the lanes' netlists passes with it, checks-8), the die area
+(66,639 um² against a goal of 59,600 um²) and the top's utilization.
+The sign-off tool reads the 1,048 abutting pin pairs on the south edge
+as unrouted and the 1,040 ports there as unbuffered; the buffers sit
+inside the lanes at those pins. The views of ``make handoff`` are final
+only once the top's sign-off run ends in SIGNOFF PASS.

@@ -714,3 +714,91 @@ area without fill, taps or macros.
      -
      -
      - closure_2.rst
+   * - tool-retry-1
+     - jitter_canceller
+     - signoff 1.6d --only parasitics,electrical on the routed base t1: both 'tool:' rows still read the abutting pin pairs as before (1,048 nets without parasitics, 1,040 ports without a buffer)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure_3.rst
+   * - top-route-9
+     - jitter_canceller
+     - synthesis to final on the field-select copies of be5f7de (variant t2, 10 threads): global route 0 overflow, no setup violation at 20 ps margin; detailed route 1 h 27 min to 0 violations; on the routed base setup -35.6 ps (2 endpoints, tap_busy to tap_start), hold -3.4 ps (FF, 2 scan paths), 2 lane pins over their slew limit
+     - -35.6 (routed, SS)
+     - -46.9
+     - -3.4 (FF)
+     - 0
+     - 0
+     -
+     -
+     - closure_3.rst
+   * - top-eco-9
+     - jitter_canceller
+     - routed ECO on t2 (variant t2e, 10 threads, commit c4d27f3): 46 slew buffers, 2 resized, 5 hold buffers; detailed route 1 h 8 min to 0 violations; setup +15.1 ps and hold +5.9 ps on its extraction, 11 lane pins over their slew limit (BUFx2 wire buffers sized on wire-load estimates, EST-0027)
+     - +15.1 (SS)
+     - 0
+     - +5.9 (FF)
+     -
+     - 0
+     -
+     -
+     - closure_3.rst
+   * - make-signoff-1
+     - both
+     - make signoff on a fresh clone of f331fd5, fast-forwarded to c4d27f3 during the lane's detailed route: lane and views 6,155 s at 4 threads, the same layout, netlist, SPEF and Liberty as fe1e; lane sign-off SIGNOFF PASS (26 passed); the top's flow was stopped in its detailed route after about 3 h of wall time, since its ECO (as top-eco-9 showed) would have taken it past the session
+     - +3.24 (lane, fe_code)
+     - 0
+     - +4.11 (lane, fe_code, SS)
+     -
+     - 0 (lane)
+     -
+     -
+     - closure_3.rst
+   * - lane-release-1
+     - canceller_lane
+     - signoff run --release on the lane of make-signoff-1: SIGNOFF PASS (27 passed)
+     - +3.24 (fe_code)
+     - 0
+     - +4.11 (fe_code, SS)
+     -
+     - 0
+     - 18,937 (synthesis)
+     - 2,772
+     - closure_3.rst
+   * - top-signoff-5
+     - jitter_canceller
+     - full signoff run of t2e (-j 11, --record): SIGNOFF OPEN, 26 passed; open: parasitics and port_buffers ('tool:'), slew on 11 lane pins, the die-area goal
+     - +10.4 (fe_code, SS); +9.5 (FF)
+     - 0
+     - +3.0 (SS), +5.9 (FF)
+     -
+     - 0
+     - 17,938 (synthesis), 23,394 placed
+     - 3,211
+     - closure_3.rst
+   * - checks-8
+     - jitter_canceller
+     - own checks and netsim on t2e: flat func SS setup +3.7 ps, hold +4.5 ps; fe skew every lane -6.0 to +27.2 ps (SS), -4.4 to +14.5 ps (FF); core_clk skew 41.9 ps, insertion 464.5 ps (SS); scan shift 46 of 46, reset 18 of 18; top utilization 37.1% (FAIL)
+     - +3.7 (flat)
+     - 0
+     - +4.5 (flat, SS)
+     -
+     -
+     -
+     -
+     - closure_3.rst
+   * - handoff-2
+     - both
+     - make handoff-top from the lane of make-signoff-1 and the top t2e, read back in OpenROAD and OpenSTA: 12 of 12 cases pass, no unconstrained endpoint, catches reject all four bad inputs
+     - +10.4 (func, SS)
+     - 0
+     - +3.0 (func, SS)
+     -
+     -
+     - 23,411 instances
+     -
+     - closure_3.rst

@@ -11,7 +11,7 @@ canceller_lane,hold_slack_ns,0.004106
 canceller_lane,max_delays_ns,1.9
 canceller_lane,multicycles,-1
 canceller_lane,period_ns,1
-canceller_lane,power_mw,8.01
+canceller_lane,power_mw,8.00673
 canceller_lane,setup_slack_ns,0.003237
 canceller_lane,synth_cells,18937
 canceller_lane,timed_endpoints,7596
@@ -19,17 +19,17 @@ canceller_lane,wire_length_um,102791
 jitter_canceller,bench_code_throughput_pct,100
 jitter_canceller,bench_ripple_latency_cycles,16.48
 jitter_canceller,bench_swap_pause_cycles,6
-jitter_canceller,cell_area_um2,3094.78
+jitter_canceller,cell_area_um2,3210.53
 jitter_canceller,core_area_um2,66397.3
 jitter_canceller,die_area_um2,66638.8
 jitter_canceller,excepted_endpoints,408
 jitter_canceller,exceptions,10
-jitter_canceller,hold_slack_ns,-0.008945
+jitter_canceller,hold_slack_ns,0.003003
 jitter_canceller,max_delays_ns,1
 jitter_canceller,multicycles,-1
 jitter_canceller,period_ns,1
-jitter_canceller,power_mw,113.358
-jitter_canceller,setup_slack_ns,-0.115087
-jitter_canceller,synth_cells,17469
-jitter_canceller,timed_endpoints,23556
-jitter_canceller,wire_length_um,362815
+jitter_canceller,power_mw,112.36
+jitter_canceller,setup_slack_ns,0.00949
+jitter_canceller,synth_cells,17938
+jitter_canceller,timed_endpoints,24946
+jitter_canceller,wire_length_um,379605
