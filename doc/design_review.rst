@@ -18,7 +18,9 @@ and ran a bounded formal check (depth 48) of the register file against
 stand-in models of the history and the banks with any latency and random
 resets. It found no failing case, and the same check fails on the
 register file before the fix at step 25. Timing was left to the top's
-run.
+run. Row R24 was found in the routed top's sign-off; its change (a
+register copy a lane, at the same stage) has not had a review of its
+own.
 
 Architecture
 ------------
@@ -382,3 +384,17 @@ Closure after RTL freeze
      - bench run ring_reset_tap (63 sequences; 31 failed checks on the
        previous RTL, runs/bench_mutants_3.rst); top sign-off slack on the
        register file.
+   * - R24
+     - high
+     - One field-select register of the register file reached the
+       status-field gates beside all eight lanes through five repair
+       buffers (670 ps) and missed setup by 144.9 ps at SS on 13
+       endpoints of the routed top (top-signoff-4).
+     - Each lane registers its own copy of the field select from the
+       captured offset, in the same cycle as before, and keep on the
+       always_ff block holds the eight copies apart in synthesis (48
+       flops in the synthesized top).
+     - the top bench's eleven runs (commit be5f7de); setup on the routed
+       top (top-route-9: the 13 endpoints no longer among the worst, the
+       worst register-file read +20.1 ps; top-signoff-5: setup passes at
+       every corner).
