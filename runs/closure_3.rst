@@ -275,9 +275,12 @@ Hand-off views (handoff-2)
 The lane is that of make-signoff-1 (lane-release-1), the top is t2e
 (top-eco-9), whose GDS merged the fe1e lane, the same layout. The lane's
 manifest lists 9 files and the top's 13 (the top's nine and the lane's
-LEF and three Liberty views that its models were made over). The
-manifests name commit c4d27f3 with the working tree not clean: the
-changed files were this round's records, which no view reads.
+LEF and three Liberty views that its models were made over). The first
+build's manifests named commit c4d27f3 with the working tree not clean
+(this round's records, which no view reads); ``make handoff-top`` was run
+again on commit ccb40e7 with a clean tree, and its manifests name that
+commit and list every one of the 13 files with the same sha256 as the
+first build.
 
 The read-back's catches rejected the unknown port, the unconstrained
 endpoints in both modes, the unknown cell and the cut scan input. The

@@ -85,7 +85,7 @@ every RTL change cites a report, a review row or a failing test.
 | Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46 (18,427 scan flops); control outputs known: lane 8 of 8, top 18 of 18 (lane fe1e, top t2e) | checks-8 |
 | Top die area | at most 59,600 um2 (goal) | 66,639 um2, a miss (every smaller outline overflowed, runs/top_outline_1.rst) | top-signoff-5 |
 | Full build, `make signoff` | one 6-hour session | not complete: lane 6,155 s and SIGNOFF PASS; top stopped in detailed route | make-signoff-1 |
-| CI on a fresh clone | 180 min | CI_TIME | |
+| CI on a fresh clone | 180 min | 14 min 13 s (commit a4bf047), beside hand-off runs at 2 threads | |
 
 Open items are listed in signoff/pending with their figures:
 
@@ -129,9 +129,9 @@ lock,design,bench,coverage,mutants` on both levels; the lane's flow through
 placement with its constraint, macro and supply checks; the floorplan and
 scan check on the placed lane and the tests that show each check failing
 on a bad input; the top's synthesis; and `signoff run --early` on both
-levels. On a fresh clone of commit be5f7de with an empty HOME it took 22 min
-4 s of wall time, beside a top ECO route and a lane sign-off run on the
-same machine.
+levels. On a fresh clone of commit a4bf047 with an empty HOME it took 14 min
+13 s of wall time, beside a hand-off build at 2 threads on the same
+machine.
 
 ## Layout of the repository
 
