@@ -160,12 +160,20 @@ for the nets it made::
 
 so each new net's wire was estimated by the wire-load model, far shorter
 than the 100 um to the lane pins, and the BUFx2 looked strong enough.
-The fix belongs in the ECO script: estimate the new nets' wires (global
-route and estimate_parasitics on the touched nets only) before it sizes
-the new buffers, or bar the weakest buffers from its wire repair. Neither
-has been run. Upstream, the base's slew margin on the lane pins should
-allow for the routed broadcast wires (27% over the estimate on t2), so
-that the base arrives without slew misses at the lanes.
+The global route's estimate does not show it either: after the ECO's
+incremental global route, estimate_parasitics -global_routing and
+report_check_types -max_slew -violators (the script's "ECO after global
+route" report) listed no slew violator, while the routed wires put 11
+lane pins over. On the base t2, too, the broadcast nets that global
+route's repair had brought to its 96 ps target came out up to 126 ps
+once routed. So a fix in the ECO alone (estimating the new nets' wires
+before sizing, or barring the weakest buffers from its wire repair)
+would still size against an estimate about 25% short on these nets. The
+cause to fix is the margin on the lane pins: the base flow and the ECO
+should repair the broadcasts into the lanes against a limit that leaves
+room for the routed wires (for example a lane view for the flow with a
+lower input slew limit than the views that sign-off reads). None of
+these has been run.
 
 make signoff from a fresh clone (make-signoff-1)
 ------------------------------------------------
