@@ -215,7 +215,7 @@ same thread count, and the same count after the first detailed-route
 pass so far), which misses its limits, so its ECO would route the whole
 die again as top-eco-9 did. Its detailed route ran beside the ECO of t2e
 (20 threads on 15 cores), and from that pace the run would have ended at
-about 10:05, after the session's six-hour point, while t2e gave the same
+about 10:05, about 6 h 15 min after its start, while t2e gave the same
 top about 1 h 30 min earlier. The full build therefore has no measured
 wall time. From this round's stage times, run alone: the lane 1 h 43
 min (this run), the top to its final report 1 h 54 min (t2), the ECO with

@@ -51,7 +51,8 @@ The clean `make signoff` is not complete: its lane part passed, and its
 top was stopped in detailed route after about 3 h of wall time, because
 its routed base (t2's) misses its limits and its ECO would have routed
 the whole die again: slowed by the ECO of t2e beside it, the run would
-have ended at about 10:05, after the session's six-hour point. From this
+have ended about 6 h 15 min after its start, while t2e gave the same top
+about 1 h 30 min sooner. From this
 round's stage times, run alone, the full build takes about 5 h 50 min
 with such an ECO and about 4 h 30 min with a base that needs none. No
 release has been made. The RTL is frozen at commit fc11c3c: after it,
@@ -84,7 +85,7 @@ every RTL change cites a report, a review row or a failing test.
 | Top power at the workload | | 112.4 mW (TT) | top-signoff-5 |
 | Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46 (18,427 scan flops); control outputs known: lane 8 of 8, top 18 of 18 (lane fe1e, top t2e) | checks-8 |
 | Top die area | at most 59,600 um2 (goal) | 66,639 um2, a miss (every smaller outline overflowed, runs/top_outline_1.rst) | top-signoff-5 |
-| Full build, `make signoff` | one 6-hour session | not complete: lane 6,155 s and SIGNOFF PASS; top stopped in detailed route | make-signoff-1 |
+| Full build, `make signoff` | 6 h of wall time | not complete: lane 6,155 s and SIGNOFF PASS; top stopped in detailed route | make-signoff-1 |
 | CI on a fresh clone | 180 min | 14 min 13 s (commit a4bf047), beside hand-off runs at 2 threads | |
 
 Open items are listed in signoff/pending with their figures:
