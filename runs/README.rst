@@ -802,3 +802,14 @@ area without fill, taps or macros.
      - 23,411 instances
      -
      - closure_3.rst
+   * - top-release-1
+     - jitter_canceller
+     - signoff run --release on t2e: SIGNOFF FAIL, 27 passed; failed parasitics, electrical and goals, the rows that top-signoff-5 left open
+     - +10.4 (fe_code, SS)
+     - 0
+     - +3.0 (SS)
+     -
+     - 0
+     -
+     -
+     - closure_3.rst

@@ -389,6 +389,9 @@ What is still open
   end in about 4 h 30 min.
 - make signoff to its end on one fresh clone.
 - The two 'tool:' rows and the die-area goal, as signoff/pending says.
-- The top's release run (``signoff run --release``) was not run: the top
-  has open rows, so the release bars would fail it, and no release is
-  made from this state.
+- No release is made from this state. The top's release run on t2e
+  (top-release-1, ``signoff run ... --release -j 12 --out
+  build/signoff/top_t2e_release``, 29 minutes) fails on exactly the open
+  rows::
+
+     SIGNOFF FAIL jitter_canceller (not signed off): 27 passed; failed: parasitics, electrical, goals; not applicable: frozen, antenna, rebuilt, faults

@@ -55,7 +55,8 @@ have ended about 6 h 15 min after its start, while t2e gave the same top
 about 1 h 30 min sooner. From this
 round's stage times, run alone, the full build takes about 5 h 50 min
 with such an ECO and about 4 h 30 min with a base that needs none. No
-release has been made. The RTL is frozen at commit fc11c3c: after it,
+release has been made: `signoff run --release` on t2e fails on the open
+rows alone (top-release-1). The RTL is frozen at commit fc11c3c: after it,
 every RTL change cites a report, a review row or a failing test.
 
 | Target | Limit | Measured | Run |
