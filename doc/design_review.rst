@@ -20,7 +20,16 @@ resets. It found no failing case, and the same check fails on the
 register file before the fix at step 25. Timing was left to the top's
 run. Row R24 was found in the routed top's sign-off; its change (a
 register copy a lane, at the same stage) has not had a review of its
-own.
+own. Row R25 was found on the routed base of the top. Its change (the
+busy match registered for DECODE) had one review of its own before its
+run, which worked the done pulse in each cycle around DECODE, ring and
+core resets in either order, back-to-back accesses to one unit and to
+others, and the flop's value after a core reset in a four-state
+simulation. The review's formal check of the register file against
+stand-in models of the history and the banks, with free resets and done
+latencies, passed to 60 core cycles and as an unbounded proof, and failed
+at step 25 with the registered match forced to 0. It found no fault. Its
+harness is not in the repository.
 
 Architecture
 ------------
@@ -398,3 +407,20 @@ Closure after RTL freeze
        top (top-route-9: the 13 endpoints no longer among the worst, the
        worst register-file read +20.1 ps; top-signoff-5: setup passes at
        every corner).
+   * - R25
+     - medium
+     - The busy match of review row R23 and the start decode behind it
+       ran in one core cycle from the busy flags through the bank select
+       to the eight start flops along the strip, and missed setup by
+       35.6 ps at SS on two endpoints of the routed top (top-route-9,
+       tap_busy[1] to tap_start[0]).
+     - The register file registers the busy match every cycle, and
+       DECODE, hist_start and tap_start read the registered match. The
+       first DECODE cycle reads its own request's match, because FETCH
+       already holds the decoded request. A busy flag rises the cycle
+       after its start and a new request reaches DECODE three cycles or
+       more after the previous one left it, so no start is missed. A
+       falling flag holds DECODE one cycle longer.
+     - the top bench's runs and mutants on the change (top-function-1:
+       bench 24 of 24, mutants with the survivors of bench_mutants_3);
+       setup on the routed top (top-route-10).

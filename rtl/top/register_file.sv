@@ -98,6 +98,7 @@ module register_file #(
   logic        hist_busy;
   logic [7:0]  tap_busy;
   logic        unit_busy;
+  logic        unit_wait;
 
   // Synchronize the ring side's crossing reset
   sync_2ff u_reset_sync (
@@ -292,8 +293,8 @@ module register_file #(
       hist_start <= 1'b0;
       tap_start <= 8'd0;
     end else begin
-      hist_start <= (state == DECODE) && is_hist && !is_write && !unit_busy;
-      tap_start <= ((state == DECODE) && is_tap && !tap_unused && !unit_busy) ? bank_select : 8'd0;
+      hist_start <= (state == DECODE) && is_hist && !is_write && !unit_wait;
+      tap_start <= ((state == DECODE) && is_tap && !tap_unused && !unit_wait) ? bank_select : 8'd0;
     end
   end
 
@@ -314,6 +315,25 @@ module register_file #(
   end
 
   assign unit_busy = (is_hist && hist_busy) || (is_tap && |(tap_busy & bank_select));
+
+  // Register the busy match for DECODE
+  // The match of the busy flags against the bank select and the start
+  // decode behind it missed setup by 35.6 ps at SS in one core cycle on
+  // the routed top (top-route-9), with the flags, the match and the eight
+  // start flops spread along the strip. DECODE reads the match of the
+  // cycle before. FETCH already holds the decoded request, so the first
+  // DECODE cycle reads its own request's match. A flag rises the cycle
+  // after its start pulse, and a new request reaches DECODE at least
+  // three cycles after the previous one left it, so no rising flag is
+  // missed; a falling flag holds DECODE one cycle longer. A core reset
+  // clears it with the flags.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      unit_wait <= 1'b0;
+    end else begin
+      unit_wait <= unit_busy;
+    end
+  end
 
   // Access sequence
   // A ring reset abandons the access here. A history or tap access that
@@ -339,7 +359,7 @@ module register_file #(
         end
 
         DECODE: begin
-          if (unit_busy) begin
+          if (unit_wait) begin
             state <= DECODE;
           end else if (is_hist && !is_write) begin
             state <= WAIT_HIST;
