@@ -110,6 +110,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
 export TOP_M6_ADJUSTMENT ?= 0.10
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose
 
+# Repair after global route with room for the routed wires
+# On the routed base of top-route-9 the broadcast nets that this repair had
+# brought to 96 ps at the lane pins read up to 126.4 ps, 31% more, and two
+# scan shift paths into the banks lost 13 ps of hold at FF. The stage takes
+# the lane pins to 78 ps, hold to 16 ps and setup to 40 ps.
+export GRT_SLEW_MARGIN ?= 35
+export GRT_SETUP_SLACK_MARGIN ?= 40
+export GRT_HOLD_SLACK_MARGIN ?= 16
+
 # Assign layers by wire resistance
 # Without it the long buses of the strip stayed on M2 and M3, where a
 # BUFx6f took 150 ps for a 40 fF net, and global route read -243 ps on

@@ -182,14 +182,51 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $rehung registers hung on a leaf of their clock"
 
-# Repair with margins below the limits
+# Size up the buffers that drive a pin over its slew limit
+# repair_design reads no parasitics for the nets that it makes (EST-0027)
+# and sizes their buffers on the wire-load model. In top-eco-9 it split 46
+# broadcast nets with BUFx2 cells, which then drove the routed wires to
+# the lane pins at up to 152.8 ps against 120. A stronger buffer on the
+# same wire is timed on the base's extraction instead.
+proc ::slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set sized 0
+foreach name [::slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set inst [$driver instance]
+    set master [get_property $inst ref_name]
+    if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_([LR])$} $master -> strength vt] && $strength < 12} {
+      puts "ECO: [get_full_name $inst] ($master) drives $name over its slew limit, sized to BUFx12f"
+      replace_cell $inst BUFx12f_ASAP7_75t_$vt
+      incr sized
+    }
+  }
+}
+puts "ECO: $sized slew drivers sized up, [llength [::slew_violators]] pins still over"
+
+# Repair what remains with margins below the limits
 # Detailed route then routes the repaired nets again, and its wires differ
-# a little from those extracted here. The base flow's slew and capacitance
-# margin of 20% allows for placement-estimated wires against routed ones;
-# here the wires are the routed ones but for the repaired nets, so half of
-# it is kept. At 20%, top-eco-8 buffered 230 nets for 5 pins over.
+# a little from those extracted here. repair_design runs only where a pin
+# is still over its limit, for the reason above, and at half the base
+# flow's margin. At 20%, top-eco-8 buffered 230 nets for 5 pins over.
 set eco_design_margin 10
-repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+if {[llength [::slew_violators]] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 

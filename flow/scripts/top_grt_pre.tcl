@@ -27,13 +27,18 @@ set_routing_layers -clock M4-M7
 # step, global route's own repair found several hundred broadcast nets over
 # it, and FastRoute stopped while rerouting them (GRT-0183, heap underflow
 # in its 3D maze routing). A wider margin here leaves that repair little to
-# reroute.
+# reroute, and it sits above that repair's own margin.
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design -slew_margin 40 -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin 50 -cap_margin $::env(CAP_MARGIN)
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
+
+# Set the margins of the repair after global route
+set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
