@@ -28,8 +28,9 @@ others, and the flop's value after a core reset in a four-state
 simulation. The review's formal check of the register file against
 stand-in models of the history and the banks, with free resets and done
 latencies, passed to 60 core cycles and as an unbounded proof, and failed
-at step 25 with the registered match forced to 0. It found no fault. Its
-harness is not in the repository.
+at step 25 with the registered match forced to 0. It found no fault.
+The harness is now the check formal-busy (tests/formal), whose catch
+case removes the registered match.
 
 Architecture
 ------------
@@ -423,4 +424,5 @@ Closure after RTL freeze
        falling flag holds DECODE one cycle longer.
      - the top bench's runs and mutants on the change (top-function-1:
        bench 24 of 24, mutants with the survivors of bench_mutants_3);
-       setup on the routed top (top-route-10).
+       formal-busy (proved to any depth) and formal-busy-catches (fails
+       on a_hist_idle); setup on the routed top (top-route-10).

@@ -116,8 +116,8 @@ Open items are listed in signoff/pending with their figures:
 ## Tools
 
 The project needs these installed tools: OpenROAD-flow-scripts with the
-ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
-OpenROAD, KLayout with its Python module (`$PYTHON_EXE`) for the layout
+ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, SymbiYosys,
+Verilator, OpenROAD, KLayout with its Python module (`$PYTHON_EXE`) for the layout
 pictures, Python 3, and the machine's `signoff` command, which is the
 project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as
 signed off.
@@ -131,7 +131,8 @@ lock,design,bench,coverage,mutants` on both levels; the lane's flow through
 placement with its constraint, macro and supply checks; the floorplan and
 scan check on the placed lane and the tests that show each check failing
 on a bad input; the top's synthesis; and `signoff run --early` on both
-levels. On a fresh clone of commit a4bf047 with an empty HOME it took 14 min
+levels; and the proof of the register file's busy hold (formal-busy) with
+the case that it must reject. On a fresh clone of commit a4bf047 with an empty HOME it took 14 min
 13 s of wall time, beside a hand-off build at 2 threads on the same
 machine.
 
@@ -148,6 +149,7 @@ machine.
 | scripts/ | floorplan generator, floorplan and scan check, layout pictures |
 | designs/, signoff/ | sign-off configurations and the locked limits |
 | tests/cases/ | bad inputs that the project's checks must reject |
+| tests/formal/ | formal harness of the register file's busy hold |
 | runs/ | table of runs, run records and layout pictures |
 
 ## Make targets
@@ -163,6 +165,7 @@ machine.
 | own-checks, own-checks-catches | flat timing, fe skew, clock skew, utilization, SLVT share, and their bad inputs |
 | fe-bits | setup and hold slack of each fe_code bit and edge on the lane, at SS and FF (triage) |
 | top-broadcast-slack | setup slack of the top's broadcasts into the lanes and of the register file's reads at one stage, on estimated wires (triage) |
+| formal-busy | proof, to any depth, that the register file never starts a busy history or bank and starts each request's unit once (and -catches) |
 | check-scan-shift, check-reset-x | scan shift through every chain, four-state reset check (and -catches) |
 | floorplan-files | outlines and pin scripts from the synthesized netlists |
 | check-floorplan | floorplan and scan targets on the placed levels |
