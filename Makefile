@@ -293,8 +293,13 @@ lane-eco:
 # routed database stays as it was. The finishing steps run without ORFS's
 # dependencies, which would route the copied variant again from its
 # copied timestamps.
+# The ECO's session loads both corners, so each port budget's reference
+# register is the one nearest the mean arrival over both, while sign-off
+# picks it for one corner. On the routed top of make-signoff-2 the ECO
+# read +4.3 ps of hold on scan_in[43] to u_bank6.write_data[3] SI and
+# sign-off -0.4 ps at FF, so hold is repaired to 10 ps.
 ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 4
+ECO_HOLD_MARGIN ?= 10
 .PHONY: top-eco
 top-eco:
 	for dir in results logs reports objects; do \
