@@ -425,4 +425,5 @@ Closure after RTL freeze
      - the top bench's runs and mutants on the change (top-function-1:
        bench 24 of 24, mutants with the survivors of bench_mutants_3);
        formal-busy (proved to any depth) and formal-busy-catches (fails
-       on a_hist_idle); setup on the routed top (top-route-10).
+       on a_hist_idle); setup on the routed top (make-signoff-2: no
+       start flop among the misses, top-signoff-6: setup passes).

@@ -17,16 +17,14 @@ block, connects it and signs off around it. What the ports do and the
 register map are given in the Interface specification, and the design
 in the Jitter canceller specification. Both are cited below by section.
 
-The lane partition is signed off (lane-signoff-12, flow variant fe1e,
-and its rebuild from a fresh clone in make-signoff-1, with the same
-layout and views). The top is not. Its best routed database (flow
-variant t2e, top-route-9 and its ECO top-eco-9) is on the floorplan that
-this guide describes, and its full sign-off run (top-signoff-5) ended in
-SIGNOFF OPEN: timing at every corner and mode, the front-end window, LVS,
-DRC and IR drop pass, and what is open is 11 lane pins over the lanes'
-input slew limit, the die-area goal and two rows where the sign-off tool
-misreads the abutting pins (see Open items). Figures of the top below
-name their runs and will change with the top's sign-off.
+The lane partition is signed off (make-signoff-2, a build from a fresh
+clone, with the same layout and views as lane-signoff-12). The top is
+not. Its delivered database is the top of that build after its second
+ECO (flow variant eco2, top-eco-10), and its sign-off run (top-signoff-6)
+ended in SIGNOFF OPEN: timing at every corner and mode, the front-end window,
+slew, LVS, DRC and IR drop pass, and what is open is the die-area goal
+and two rows where the sign-off tool misreads the abutting pins (see
+Open items). Figures of the top below name their runs.
 
 Placing the block
 -----------------
@@ -492,20 +490,20 @@ column.
      - Run
    * - core_clk insertion delay, pin to registers, top and lanes
      - 600 ps
-     - 464.5 ps at SS, 295.0 ps at FF
-     - checks-8
+     - 473.5 ps at SS, 294.3 ps at FF
+     - checks-9
    * - core_clk skew, top and lanes
      - 100 ps
-     - 41.9 ps at SS, 41.0 ps at FF
-     - checks-8
+     - 49.2 ps at SS, 37.7 ps at FF
+     - checks-9
    * - lane_clk skew in a lane
      - 80 ps
      - 61.6 ps at SS
-     - lane-signoff-12, checks-8
+     - lane-signoff-12, checks-9
    * - clock slew at TT
      - 60 ps
-     - 32.5 ps
-     - top-signoff-5
+     - 41.4 ps
+     - top-signoff-6
 
 Port budgets
 ~~~~~~~~~~~~
@@ -596,15 +594,15 @@ and hold that none is more than 40 ps early, less the uncertainty.
      - lane-fe-1
    * - top, through the lane's view, setup and hold slack
      - +10.4 ps, +3.0 ps
-     - +9.5 ps, hold passes (+5.9 ps is the worst hold at FF)
-     - top-signoff-5
+     - +9.5 ps, hold passes (+9.2 ps is the worst hold at FF)
+     - top-signoff-6
    * - top, flat, every lane's skew with common-path credit
      - -6.0 to +27.2 ps
      - -4.4 to +14.5 ps
-     - checks-8
+     - checks-9
 
 The top's sign-off run with the current lane passes the window at every
-lane (top-signoff-5), though the top as a whole is not signed off. Through a Liberty view the clock
+lane (top-signoff-6), though the top as a whole is not signed off. Through a Liberty view the clock
 path that code and pi_fclkN share inside the lane gets no common-path
 credit, which costs a few picoseconds of the window (Design review, row
 R16).
@@ -717,20 +715,20 @@ chains straight to its pins, and no chain crosses a level.
    * - 40 to 43
      - top
      - core_clk
-     - 922, 922, 922, 923
-     - checks-8 (t2e)
+     - 922, 923, 922, 923
+     - checks-9 (eco2)
    * - 44
      - top
      - rs_clk
      - 138
-     - checks-8 (t2e)
+     - checks-9 (eco2)
    * - 45
      - top
      - ring_clk
      - 56
-     - checks-8 (t2e)
+     - checks-9 (eco2)
 
-The longest chain takes 910 shift cycles to load, 9.1 us at 100 MHz. Run
+The longest chain takes 923 shift cycles to load, 9.23 us at 100 MHz. Run
 core_clk, rs_clk, ring_clk and all lane_clkN during shift, because each
 chain shifts on its clock. A chain inverts its data once for each
 flip-flop whose cell has only an inverted output. The chain order, from
@@ -809,15 +807,15 @@ is outside this budget.
    * - top static IR drop
      - 2.5%
      - 1.63% on the worse rail
-     - top-signoff-5
+     - top-signoff-6
    * - lane power at the workload, TT
      -
      - 8.01 mW
      - lane-signoff-12
    * - block power at the workload, TT
      -
-     - 112.4 mW
-     - top-signoff-5
+     - 112.6 mW
+     - top-signoff-6
 
 The block's figure counts the SRAMs at 1.5 mW for each 256x64 and 3.0 mW
 for the 256x128, on top of the cell power of the workload run.
@@ -885,12 +883,10 @@ Open items
 ----------
 
 The top's open items are listed with their figures in the project's
-pending list. Those that you will see at your level are the slew at 11
-lane inputs of the history and window broadcasts (up to 152.8 ps against
-the 120 ps that the lane's Liberty covers, top-signoff-5; flat timing
-through the lanes' netlists passes with it, checks-8), the die area
-(66,639 um² against a goal of 59,600 um²) and the top's utilization.
-The sign-off tool reads the 1,048 abutting pin pairs on the south edge
-as unrouted and the 1,040 ports there as unbuffered; the buffers sit
-inside the lanes at those pins. The views of ``make handoff`` are final
-only once the top's sign-off run ends in SIGNOFF PASS.
+pending list. The one that you will see at your level is the die area
+(66,639 um² against a goal of 59,600 um²), and with it the top's
+utilization (36.9% against 52%, checks-9). The sign-off tool reads the
+1,048 abutting pin pairs on the south edge as unrouted and the 1,040
+ports there as unbuffered; the buffers sit inside the lanes at those
+pins. The views of release 1.0 come from the top of top-signoff-6, which
+is not signed off for these reasons (see the Release 1.0 notes).

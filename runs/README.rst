@@ -813,3 +813,102 @@ area without fill, taps or macros.
      -
      -
      - closure_3.rst
+   * - top-function-1
+     - jitter_canceller
+     - make top-function on the registered busy match (commit 8d956e0): bench 24 of 24, coverage 99.5% lines and 99.3% branches, mutants pass with the survivors 17, 29 and 30 of bench_mutants_3
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure_4.rst
+   * - top-route-10
+     - jitter_canceller
+     - synthesis to detailed route on commit 056c90a (variant t3, 10 threads), repair after global route at 35% slew, 40 ps setup and 16 ps hold margins: 0 overflow, no setup violation at 40 ps, hold +13.5 ps at its worst; detailed route stopped in its third pass once make-signoff-2 reproduced it
+     - no violation at 40 ps margin (global route)
+     - 0
+     - +13.5 (global route)
+     - 0
+     - 4,669 after pass 2 (stopped)
+     - 25,417 placed
+     -
+     - closure_4.rst
+   * - make-signoff-2
+     - both
+     - make signoff on a fresh clone of 09609a6, fast-forwarded to c070c79 before the top's stages: lane and views 6,437 s (same DEF, netlist, LEF and Liberty as fe1e), lane SIGNOFF PASS (26 passed); top to GDS 17,432 s with its ECO (eco1: 2 cells resized for a -14.8 ps setup miss); top SIGNOFF FAIL (hold -0.4 ps at FF on scan_in[43], and the stale slew row); own checks pass but top utilization 36.9%; scan 46 of 46, reset 18 of 18; 19,947 s in all
+     - +3.24 (lane, fe_code); top +9.5 (FF)
+     - 0
+     - lane +4.11 (fe_code, SS); top -0.4 (FF)
+     - 0
+     - 0
+     - 25,417 placed
+     - 3,406
+     - closure_4.rst
+   * - lane-release-2
+     - canceller_lane
+     - signoff run --release on the lane of make-signoff-2: SIGNOFF PASS (27 passed)
+     - +3.24 (fe_code)
+     - 0
+     - +4.11 (fe_code, SS)
+     -
+     - 0
+     - 18,937 (synthesis)
+     - 2,772
+     - closure_4.rst
+   * - top-eco-10
+     - jitter_canceller
+     - make top-eco on the routed base of make-signoff-2 with a 10 ps hold margin (commit f24a5b6, variant eco2, 10 threads): 2 cells resized for setup, hold repaired from +4.3 to +10.0 ps, 15 cells added, 35 nets changed; detailed route 603, 33, 5, 2, 2, 0 violations
+     - +27.0 (SS, its extraction)
+     - 0
+     - +10.0 (its extraction)
+     -
+     - 0
+     -
+     -
+     - closure_4.rst
+   * - top-signoff-6
+     - jitter_canceller
+     - full signoff run of eco2 (-j 11, --record, commit 17c8913): SIGNOFF OPEN, 25 passed; open: parasitics and port_buffers ('tool:'), the die-area goal; slack 36 of 36 and slew pass
+     - +10.4 (fe_code, SS); +9.5 (FF)
+     - 0
+     - +3.0 (SS), +9.2 (FF)
+     -
+     - 0
+     - 17,934 (synthesis), 25,432 placed
+     - 3,407
+     - closure_4.rst
+   * - checks-9
+     - jitter_canceller
+     - own checks and netsim on eco2 (make signoff-scripts TOP_FINAL_RESULTS=...eco2): flat func SS setup +3.7 ps, hold +4.5 ps, FF hold +9.2 ps; fe skew every lane -6.0 to +27.2 ps (SS), -4.4 to +14.5 ps (FF); core_clk skew 49.2 ps, insertion 473.5 ps (SS); scan shift 46 of 46, reset 18 of 18; top utilization 36.9% (FAIL)
+     - +3.7 (flat)
+     - 0
+     - +4.5 (flat, SS)
+     -
+     -
+     -
+     -
+     - closure_4.rst
+   * - handoff-3
+     - both
+     - make handoff from the lane of make-signoff-2 and the top eco2 (commit 17c8913, clean tree), read back in OpenROAD and OpenSTA: 12 of 12 cases pass, catches reject all four bad inputs
+     - +10.4 (func, SS)
+     - 0
+     - +3.0 (func, SS)
+     -
+     -
+     - 25,449 instances
+     -
+     - closure_4.rst
+   * - top-release-2
+     - jitter_canceller
+     - signoff run --release on eco2 (commit 17c8913): not ended at this commit
+     - +10.4 (fe_code, SS)
+     - 0
+     - +3.0 (SS)
+     -
+     - 0
+     -
+     -
+     - closure_4.rst

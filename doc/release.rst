@@ -1,0 +1,100 @@
+Release 1.0
+===========
+
+Release 1.0 of the jitter canceller is the design of the clean build
+make-signoff-2 (a fresh clone, commit c070c79 for every stage of both
+levels) with the top's second ECO (top-eco-10, commit f24a5b6), signed
+off and recorded on commit 17c8913. The lane partition is signed off.
+The top is not: its sign-off run ends in SIGNOFF OPEN (25 passed), with open only the die
+area against its goal and two rows that the sign-off tool misreads at
+the abutting pins.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off run (--record)
+     - Release run (--release)
+   * - canceller_lane
+     - SIGNOFF PASS, 26 passed (make-signoff-2)
+     - SIGNOFF PASS, 27 passed (lane-release-2)
+   * - jitter_canceller
+     - SIGNOFF OPEN (25 passed) (top-signoff-6)
+     - not ended at this commit (top-release-2)
+
+``make signoff`` itself ended with the top in SIGNOFF FAIL on its first
+ECO (eco1): a hold miss of 0.4 ps at FF on scan_in[43], and the pending
+row of lane-pin slew, which no longer failed. runs/closure_4.rst records
+both runs.
+
+Views
+-----
+
+``make handoff`` built the views in the clone of make-signoff-2 from the
+lane's flow variant eco1 and its views, and the top's flow variant eco2
+(handoff-3). Each level's manifest (build/handoff/LEVEL/manifest.txt)
+lists every file with its size and sha256, the commit and the databases
+they came from. The views stay under build/ and are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - canceller_lane
+     - jitter_canceller
+   * - layout
+     - canceller_lane.gds
+     - jitter_canceller.gds (the lane's layout merged)
+   * - abstract
+     - canceller_lane.lef
+     - jitter_canceller.lef
+   * - timing model, SS, TT and FF
+     - canceller_lane_slow.lib, canceller_lane_typical.lib,
+       canceller_lane_fast.lib
+     - jitter_canceller_slow.lib, jitter_canceller_typical.lib,
+       jitter_canceller_fast.lib
+   * - netlist
+     - canceller_lane.v
+     - jitter_canceller.v (the lanes as instances)
+   * - parasitics
+     - canceller_lane.spef
+     - jitter_canceller.spef
+   * - constraints, func and shift
+     - canceller_lane_func.sdc, canceller_lane_shift.sdc
+     - jitter_canceller_func.sdc, jitter_canceller_shift.sdc
+
+The top's manifest also lists the lane's LEF and three Liberty views,
+over which its timing models were written. The read-back of the top's
+views (``make handoff-readback``) passed in all 12 cases (OpenROAD and OpenSTA, both modes, three corners): 25,449 instances each with a Liberty cell, every SDC object found, no unconstrained endpoint in func and, in shift, none once the 45 clock gates' SE is held at 0 (4,670 before), and its catches rejected all four bad inputs (handoff-3).
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - die area of the top (goal)
+     - 66,639 um² against 59,600 um²
+     - Every smaller outline overflowed at global route, limited by
+       about 700 east-west nets over the tap SRAMs of lanes 5 and 6
+       (runs/top_outline_1.rst).
+   * - top utilization (own check)
+     - 36.9% against 52% (checks-9)
+     - The cells and SRAMs outside the lanes are as planned, on the
+       larger die.
+   * - parasitics at the abutting pins ('tool:')
+     - 1,048 nets read as unrouted
+     - Each die pin lies on the lane pin it feeds, so the net has no
+       wire. The flow's unrouted-net check over the stubs in the pin
+       overlaps and the flat timing check stand in.
+   * - port buffers at the abutting pins ('tool:')
+     - 1,040 ports read as unbuffered
+     - The buffers sit inside the lanes at those pins, which the check
+       does not see through the lane's Liberty. The lane's own
+       electrical check passes with them.
