@@ -23,7 +23,8 @@ Verdicts
      - SIGNOFF PASS, 27 passed (lane-release-2)
    * - jitter_canceller
      - SIGNOFF OPEN (25 passed) (top-signoff-6)
-     - not ended at this commit (top-release-2)
+     - SIGNOFF FAIL, 26 passed; failed parasitics, electrical
+       (port_buffers) and goals, the open rows (top-release-2)
 
 ``make signoff`` itself ended with the top in SIGNOFF FAIL on its first
 ECO (eco1): a hold miss of 0.4 ps at FF on scan_in[43], and the pending

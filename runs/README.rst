@@ -903,7 +903,7 @@ area without fill, taps or macros.
      - closure_4.rst
    * - top-release-2
      - jitter_canceller
-     - signoff run --release on eco2 (commit 17c8913): not ended at this commit
+     - signoff run --release on eco2 (commit 17c8913): SIGNOFF FAIL, 26 passed; failed parasitics, electrical and goals, the rows that top-signoff-6 left open; record 19 of 19
      - +10.4 (fe_code, SS)
      - 0
      - +3.0 (SS)

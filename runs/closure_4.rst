@@ -403,7 +403,11 @@ Release runs (lane-release-2, top-release-2)
    SIGNOFF PASS canceller_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
 
    signoff run signoff/jitter_canceller.toml -D top_results=...eco2 --release -j 11 --out build/signoff/jitter_canceller_release
-   (not ended at this commit)
+   SIGNOFF FAIL jitter_canceller (not signed off): 26 passed; failed: parasitics, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top's release run fails on exactly the rows that top-signoff-6 left
+open, since the release bars allow no open item; its record check (19 of
+19) finds its figures within 2% of top-signoff-6's.
 
 CI
 --

@@ -19,8 +19,8 @@ review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.0 is the commit that adds [doc/release.rst](doc/release.rst),
-with the views of the clean build below. Figures come from that build;
+Release 1.0 ([doc/release.rst](doc/release.rst)) is the design of the
+clean build below, with its hand-off views. Figures come from that build;
 each names the run that made it (see [runs/](runs/README.rst); this
 round's record is runs/closure_4.rst).
 
@@ -42,7 +42,9 @@ The ECO was run again on the same routed base with a 10 ps hold margin
 on it (top-signoff-6, commit 17c8913) ends in `SIGNOFF OPEN` (25
 passed): setup, hold and slew pass at every corner and mode, and what is open is only what
 signoff/pending lists, the two 'tool:' rows and the die-area goal.
-`signoff run --release` on it (top-release-2) had not ended when this commit was made. The project's
+`signoff run --release` on it (top-release-2) ends in `SIGNOFF FAIL`
+(26 passed) on exactly those open rows, since the release bars allow
+none. The project's
 own checks on eco2 (checks-9) pass but the top's utilization. The
 hand-off views of both levels come from this build (handoff-3).
 
