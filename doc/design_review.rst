@@ -11,7 +11,7 @@ goals and the closure changes after RTL freeze (register file, broadcast
 copies, lane outline, forwarded-clock leaf, top outline), held before
 their runs. Row R23 was found while the mutant survivors were worked
 through after RTL freeze. Its fix in the register file had one review
-of its own before its run: the reviewer worked the cases of a done pulse
+of its own before its run, which worked the cases of a done pulse
 that never comes, a done pulse beside the new start, overlapping resets
 in either order, double starts and the register writes during the hold,
 and ran a bounded formal check (depth 48) of the register file against
