@@ -77,7 +77,7 @@ hand-off views of both levels come from this build (handoff-3).
 | Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46 (18,428 scan flops); control outputs known: lane 8 of 8, top 18 of 18 | checks-9 |
 | Top die area | at most 59,600 um2 (goal) | 66,639 um2, a miss (every smaller outline overflowed, runs/top_outline_1.rst) | top-signoff-6 |
 | Full build, `make signoff` | 6 h of wall time | 5 h 32 min (19,947 s); the second ECO, its sign-off and checks took 1 h 33 min more | make-signoff-2 |
-| CI on a fresh clone | 180 min | 18 min (commit c070c79), beside the full build | |
+| CI on a fresh clone | 180 min | 15 min 15 s (commit 4a9f5e9); 18 min on c070c79 beside the full build | |
 
 Open items are listed in signoff/pending with their figures:
 
@@ -121,9 +121,8 @@ placement with its constraint, macro and supply checks; the floorplan and
 scan check on the placed lane and the tests that show each check failing
 on a bad input; the top's synthesis; and `signoff run --early` on both
 levels; and the proof of the register file's busy hold (formal-busy) with
-the case that it must reject. On a fresh clone of commit a4bf047 with an empty HOME it took 14 min
-13 s of wall time, beside a hand-off build at 2 threads on the same
-machine.
+the case that it must reject. On a fresh clone of commit 4a9f5e9 with an empty HOME it took 15 min
+15 s of wall time.
 
 ## Layout of the repository
 
