@@ -17,14 +17,14 @@ block, connects it and signs off around it. What the ports do and the
 register map are given in the Interface specification, and the design
 in the Jitter canceller specification. Both are cited below by section.
 
-The lane partition is signed off (make-signoff-2, a build from a fresh
-clone, with the same layout and views as lane-signoff-12). The top is
-not. Its delivered database is the top of that build after its second
-ECO (flow variant eco2, top-eco-10), and its sign-off run (top-signoff-6)
-ended in SIGNOFF OPEN: timing at every corner and mode, the front-end window,
-slew, LVS, DRC and IR drop pass, and what is open is the die-area goal
-and two rows where the sign-off tool misreads the abutting pins (see
-Open items). Figures of the top below name their runs.
+The lane partition is signed off (make-signoff-3, one ``make signoff``
+from a fresh clone of commit 07817a3, with the same layout and views as
+lane-signoff-12). The top is not. Its delivered database is the top of
+that build after its ECO (flow variant eco1), and its sign-off run in
+that build ended in SIGNOFF OPEN: timing at every corner and mode, the
+front-end window, slew, LVS, DRC and IR drop pass, and what is open is
+the die-area goal and two rows where the sign-off tool misreads the
+abutting pins (see Open items). Figures of the top below name their runs.
 
 Placing the block
 -----------------
@@ -491,19 +491,19 @@ column.
    * - core_clk insertion delay, pin to registers, top and lanes
      - 600 ps
      - 473.5 ps at SS, 294.3 ps at FF
-     - checks-9
+     - make-signoff-3
    * - core_clk skew, top and lanes
      - 100 ps
      - 49.2 ps at SS, 37.7 ps at FF
-     - checks-9
+     - make-signoff-3
    * - lane_clk skew in a lane
      - 80 ps
      - 61.6 ps at SS
-     - lane-signoff-12, checks-9
+     - lane-signoff-12, make-signoff-3
    * - clock slew at TT
      - 60 ps
      - 41.4 ps
-     - top-signoff-6
+     - make-signoff-3
 
 Port budgets
 ~~~~~~~~~~~~
@@ -595,14 +595,14 @@ and hold that none is more than 40 ps early, less the uncertainty.
    * - top, through the lane's view, setup and hold slack
      - +10.4 ps, +3.0 ps
      - +9.5 ps, hold passes (+9.2 ps is the worst hold at FF)
-     - top-signoff-6
+     - make-signoff-3
    * - top, flat, every lane's skew with common-path credit
      - -6.0 to +27.2 ps
      - -4.4 to +14.5 ps
-     - checks-9
+     - make-signoff-3
 
 The top's sign-off run with the current lane passes the window at every
-lane (top-signoff-6), though the top as a whole is not signed off. Through a Liberty view the clock
+lane (make-signoff-3), though the top as a whole is not signed off. Through a Liberty view the clock
 path that code and pi_fclkN share inside the lane gets no common-path
 credit, which costs a few picoseconds of the window (Design review, row
 R16).
@@ -716,17 +716,17 @@ chains straight to its pins, and no chain crosses a level.
      - top
      - core_clk
      - 922, 923, 922, 923
-     - checks-9 (eco2)
+     - make-signoff-3
    * - 44
      - top
      - rs_clk
      - 138
-     - checks-9 (eco2)
+     - make-signoff-3
    * - 45
      - top
      - ring_clk
      - 56
-     - checks-9 (eco2)
+     - make-signoff-3
 
 The longest chain takes 923 shift cycles to load, 9.23 us at 100 MHz. Run
 core_clk, rs_clk, ring_clk and all lane_clkN during shift, because each
@@ -807,7 +807,7 @@ is outside this budget.
    * - top static IR drop
      - 2.5%
      - 1.63% on the worse rail
-     - top-signoff-6
+     - make-signoff-3
    * - lane power at the workload, TT
      -
      - 8.01 mW
@@ -815,7 +815,7 @@ is outside this budget.
    * - block power at the workload, TT
      -
      - 112.6 mW
-     - top-signoff-6
+     - make-signoff-3
 
 The block's figure counts the SRAMs at 1.5 mW for each 256x64 and 3.0 mW
 for the 256x128, on top of the cell power of the workload run.
@@ -885,8 +885,8 @@ Open items
 The top's open items are listed with their figures in the project's
 pending list. The one that you will see at your level is the die area
 (66,639 um² against a goal of 59,600 um²), and with it the top's
-utilization (36.9% against 52%, checks-9). The sign-off tool reads the
+utilization (36.9% against 52%, make-signoff-3). The sign-off tool reads the
 1,048 abutting pin pairs on the south edge as unrouted and the 1,040
 ports there as unbuffered; the buffers sit inside the lanes at those
-pins. The views of release 1.0 come from the top of top-signoff-6, which
+pins. The views of release 1.0 come from the top of make-signoff-3 (handoff-4), which
 is not signed off for these reasons (see the Release 1.0 notes).

@@ -2,10 +2,12 @@ Release 1.0
 ===========
 
 Release 1.0 of the jitter canceller is the design of the clean build
-make-signoff-2 (a fresh clone, commit c070c79 for every stage of both
-levels) with the top's second ECO (top-eco-10, commit f24a5b6), signed
-off and recorded on commit 17c8913. The lane partition is signed off.
-The top is not: its sign-off run ends in SIGNOFF OPEN (25 passed), with open only the die
+make-signoff-3: one ``make signoff`` from a fresh clone of commit
+07817a3, with build/ empty, that built both levels, signed them off and
+ran the project's own checks in 16,670 s. The design's sources are those
+of the first release commit 4a9f5e9; the commits since then change
+records only. The lane partition is signed off. The top is not: its
+sign-off run ends in SIGNOFF OPEN (25 passed), with open only the die
 area against its goal and two rows that the sign-off tool misreads at
 the abutting pins.
 
@@ -19,24 +21,23 @@ Verdicts
      - Sign-off run (--record)
      - Release run (--release)
    * - canceller_lane
-     - SIGNOFF PASS, 26 passed (make-signoff-2)
-     - SIGNOFF PASS, 27 passed (lane-release-2)
+     - SIGNOFF PASS, 26 passed (make-signoff-3)
+     - SIGNOFF PASS, 27 passed (lane-release-3)
    * - jitter_canceller
-     - SIGNOFF OPEN (25 passed) (top-signoff-6)
-     - SIGNOFF FAIL, 26 passed; failed parasitics, electrical
-       (port_buffers) and goals, the open rows (top-release-2)
+     - SIGNOFF OPEN, 25 passed (make-signoff-3)
+     - running (top-release-3); on the equal database of top-eco-10, SIGNOFF FAIL, 26 passed (top-release-2)
 
-``make signoff`` itself ended with the top in SIGNOFF FAIL on its first
-ECO (eco1): a hold miss of 0.4 ps at FF on scan_in[43], and the pending
-row of lane-pin slew, which no longer failed. runs/closure_4.rst records
-both runs.
+The top's database of make-signoff-3 (its ECO, flow variant eco1, with
+a 10 ps hold margin) equals, in its odb, DEF and netlist, the eco2 of
+top-eco-10 that the earlier records of this release signed off
+(top-signoff-6, top-release-2); runs/closure_5.rst records the
+comparison.
 
 Views
 -----
 
-``make handoff`` built the views in the clone of make-signoff-2 from the
-lane's flow variant eco1 and its views, and the top's flow variant eco2
-(handoff-3). Each level's manifest (build/handoff/LEVEL/manifest.txt)
+``make handoff`` built the views in the clone of make-signoff-3 from the
+flow variant eco1 of each level and the lane's views (handoff-4). Each level's manifest (build/handoff/LEVEL/manifest.txt)
 lists every file with its size and sha256, the commit and the databases
 they came from. The views stay under build/ and are not committed.
 
@@ -69,7 +70,7 @@ they came from. The views stay under build/ and are not committed.
 
 The top's manifest also lists the lane's LEF and three Liberty views,
 over which its timing models were written. The read-back of the top's
-views (``make handoff-readback``) passed in all 12 cases (OpenROAD and OpenSTA, both modes, three corners): 25,449 instances each with a Liberty cell, every SDC object found, no unconstrained endpoint in func and, in shift, none once the 45 clock gates' SE is held at 0 (4,670 before), and its catches rejected all four bad inputs (handoff-3).
+views (``make handoff-readback``) passed in all 12 cases (OpenROAD and OpenSTA, both modes, three corners): 25,449 instances each with a Liberty cell, every SDC object found, no unconstrained endpoint in func and, in shift, none once the 45 clock gates' SE is held at 0 (4,670 before), and its catches rejected all four bad inputs (handoff-4).
 
 Open items
 ----------
@@ -86,7 +87,7 @@ Open items
        about 700 east-west nets over the tap SRAMs of lanes 5 and 6
        (runs/top_outline_1.rst).
    * - top utilization (own check)
-     - 36.9% against 52% (checks-9)
+     - 36.9% against 52% (make-signoff-3)
      - The cells and SRAMs outside the lanes are as planned, on the
        larger die.
    * - parasitics at the abutting pins ('tool:')

@@ -912,3 +912,47 @@ area without fill, taps or macros.
      -
      -
      - closure_4.rst
+   * - make-signoff-3
+     - both
+     - make signoff on a fresh clone of 07817a3, no fast-forward: lane and views 4,831 s (same odb, DEF, netlist, LEF and Liberty as make-signoff-2), lane SIGNOFF PASS (26 passed); top to GDS 14,034 s, base equal to make-signoff-2's, ECO (eco1, 10 ps hold margin) equal to top-eco-10's eco2; top SIGNOFF OPEN (25 passed; parasitics and port_buffers 'tool:', die-area goal); own checks pass but top utilization 36.9%; scan 46 of 46, reset 18 of 18; 16,670 s in all
+     - +3.24 (lane, fe_code); top +9.5 (FF)
+     - 0
+     - lane +4.11 (fe_code, SS); top +3.0 (SS)
+     - 0
+     - 0
+     - 25,432 placed
+     - 3,407
+     - closure_5.rst
+   * - lane-release-3
+     - canceller_lane
+     - signoff run --release on the lane of make-signoff-3: SIGNOFF PASS (27 passed)
+     - +3.24 (fe_code)
+     - 0
+     - +4.11 (fe_code, SS)
+     -
+     - 0
+     - 18,937 (synthesis)
+     - 2,772
+     - closure_5.rst
+   * - handoff-4
+     - both
+     - make handoff on both levels of make-signoff-3 (eco1 of each, commit 07817a3, clean tree), read back in OpenROAD and OpenSTA: 12 of 12 cases pass, catches reject all four bad inputs
+     - +10.4 (func, SS)
+     - 0
+     - +3.0 (func, SS)
+     -
+     -
+     -
+     -
+     - closure_5.rst
+   * - top-release-3
+     - jitter_canceller
+     - signoff run --release on the top of make-signoff-3: running when this row was first committed
+     - +10.4 (fe_code, SS)
+     - 0
+     - +3.0 (SS)
+     -
+     - 0
+     -
+     -
+     - closure_5.rst

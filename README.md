@@ -10,7 +10,7 @@ the top `jitter_canceller`, which holds the ripple receiver and FIFO, the
 delay line, the ripple history SRAM, eight tap-bank SRAMs with their
 controllers and the register ring node.
 
-![Top of the clean build routed with its ECO (make-signoff-2, top-eco-10): eight abutting lanes on the south edge with the trunk channel between lanes 3 and 4, tap SRAMs above them, the 256x128 history SRAM in the east column, the top's logic in the strip and column](runs/jitter_canceller_6_final.png)
+![Top of the clean build routed with its ECO (make-signoff-3): eight abutting lanes on the south edge with the trunk channel between lanes 3 and 4, tap SRAMs above them, the 256x128 history SRAM in the east column, the top's logic in the strip and column](runs/jitter_canceller_6_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the guide for integrating
@@ -22,85 +22,78 @@ review is in [doc/design_review.rst](doc/design_review.rst).
 Release 1.0 ([doc/release.rst](doc/release.rst)) is the design of the
 clean build below, with its hand-off views. Figures come from that build;
 each names the run that made it (see [runs/](runs/README.rst); this
-round's record is runs/closure_4.rst).
+round's record is runs/closure_5.rst).
 
-The lane is signed off. `make signoff` on a fresh clone (make-signoff-2,
-commit c070c79) rebuilt it at 4 threads in 6,437 s into the same layout,
-netlist, LEF and Liberty as flow variant fe1e, and its sign-off run ended
-in `SIGNOFF PASS` (26 passed). `signoff run --release` on that lane ends
-in `SIGNOFF PASS` (27 passed, lane-release-2). The lane is 49.680 x
-97.200 um (4,829 um2, within its 4,990 um2 goal).
+One `make signoff` on a fresh clone of commit 07817a3, with build/
+empty (make-signoff-3), built and signed off both levels in 16,670 s
+(4 h 38 min): the lane and its views in 4,831 s, the top to GDS with
+its ECO 14,034 s after the start.
 
-The top is not signed off. The same `make signoff` built it to GDS 4 h
-50 min after the start and ended after 5 h 32 min (19,947 s). Its
-routed base missed setup on one register-file read by 14.8 ps, which
-the ECO repaired, and the top's sign-off then failed on one hold miss of
-0.4 ps at FF on a scan input that the ECO's own view had read at +4.3
-ps, and on the pending row for lane-pin slew, which no longer failed.
-The ECO was run again on the same routed base with a 10 ps hold margin
-(flow variant eco2, top-eco-10, commit f24a5b6). The top's sign-off run
-on it (top-signoff-6, commit 17c8913) ends in `SIGNOFF OPEN` (25
-passed): setup, hold and slew pass at every corner and mode, and what is open is only what
-signoff/pending lists, the two 'tool:' rows and the die-area goal.
-`signoff run --release` on it (top-release-2) ends in `SIGNOFF FAIL`
-(26 passed) on exactly those open rows, since the release bars allow
-none. The project's
-own checks on eco2 (checks-9) pass but the top's utilization. The
-hand-off views of both levels come from this build (handoff-3).
+The lane is signed off: its sign-off run ends in `SIGNOFF PASS` (26
+passed), and `signoff run --release` on it in `SIGNOFF PASS` (27
+passed, lane-release-3). The lane is 49.680 x 97.200 um (4,829 um2,
+within its 4,990 um2 goal).
+
+The top is not signed off. Its sign-off run ends in `SIGNOFF OPEN` (25
+passed): setup, hold and slew pass at every corner and mode, DRC, LVS
+and IR drop pass, and what is open is only what signoff/pending lists,
+the two 'tool:' rows and the die-area goal. Its routed base missed
+setup on one register-file read by 14.8 ps, which the ECO repaired by
+two resizes, with 15 hold buffers to a 10 ps margin. `signoff run
+--release` on the top (top-release-3) ends in `SIGNOFF FAIL` on exactly
+those open rows, since the release bars allow none. The project's own
+checks in the same build pass but the top's utilization. The hand-off
+views of both levels come from this build (handoff-4).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Codes per lane per cycle | 100% | 100% | make-signoff-2 (lane), top-signoff-6 (bench workload) |
-| Ripple latency, pins to code | at most 24 cycles | 16.48 cycles | make-signoff-2 (lane), top-signoff-6 (bench workload) |
-| Swap pause | at most 10 cycles | 6 cycles | make-signoff-2 (lane), top-signoff-6 (bench workload) |
-| Coverage, lines and branches | 90% | lane 100% and 100%, top 99.5% and 99.3% | make-signoff-2 (lane), top-signoff-6 |
-| Mutants caught | 85% all, 70% control | lane 29 of 30 and 18 of 20 (survivors 7, 95 and 99), top 27 of 30 and 20 of 20 (survivors 17, 29 and 30), each survivor worked through in runs/bench_mutants_3.rst | make-signoff-2 (lane), top-signoff-6 |
+| Codes per lane per cycle | 100% | 100% | make-signoff-3 (lane and top, bench workload) |
+| Ripple latency, pins to code | at most 24 cycles | 16.48 cycles | make-signoff-3 (lane and top, bench workload) |
+| Swap pause | at most 10 cycles | 6 cycles | make-signoff-3 (lane and top, bench workload) |
+| Coverage, lines and branches | 90% | lane 100% and 100%, top 99.5% and 99.3% | make-signoff-3 |
+| Mutants caught | 85% all, 70% control | lane 30 of 30 (a 31st, mutant 7, proved equivalent by signoff 1.6d) and 18 of 20 (survivors 95 and 99), top 27 of 30 and 20 of 20 (survivors 17, 29 and 30), each survivor worked through in runs/bench_mutants_3.rst | make-signoff-3 |
 | Register file busy hold | proved | proved to any depth; fails on the register file without it | formal-busy (CI) |
-| Lane setup and hold slack, SS and FF, both modes | 0 | +3.24 ps setup, +4.11 ps hold (fe_code window, SS); +5.46 ps setup and +8.04 ps hold at FF | make-signoff-2 (lane) |
-| fe_code against pi_fclk | 500 ± 40 ps | every lane at the top -6.0 to +27.2 ps at SS, -4.4 to +14.5 ps at FF, common-path credit, no clock uncertainty (checks-9); through the lane's view at the top +10.4 ps setup and +3.0 ps hold at SS (top-signoff-6) | checks-9, top-signoff-6 |
-| Lane static IR drop | 0.5% per rail | 0.45% (3.15 mV) | make-signoff-2 (lane) |
-| Lane clock skew, port skew | 80 ps lane_clk, 50 ps | 61.6 ps, 48.1 ps (SS) | make-signoff-2 (lane) |
-| Lane power at the workload | | 8.01 mW (TT) | make-signoff-2 (lane) |
-| Lane DRC, LVS, routing | clean | clean | make-signoff-2 (lane) |
-| Utilization | lane 58%, top 52% | lane 59.6%; top 36.9% after the tree, a miss by 15.1 points | checks-9 |
-| SLVT share | at most 25% | lane 0.2%, top 0% | checks-9 |
-| Top core_clk skew and insertion, top and lanes, routed | 100 ps, 600 ps | 49.2 ps and 473.5 ps at SS, 37.7 ps and 294.3 ps at FF; lane_clk 61.6 ps (SS) | checks-9 |
-| Top clock slew at TT | 60 ps | 41.4 ps | top-signoff-6 |
-| Top global route | no overflow | 0; no setup violation at a 40 ps margin after its repair | make-signoff-2 (top-route-10 the same) |
-| Top detailed route | clean | 0 violations on the base (25 passes) and on the ECO eco2 (6 passes) | make-signoff-2, top-eco-10, top-signoff-6 |
-| Top setup and hold slack, Liberty lanes | 0 | setup +10.4 ps (SS), +9.6 ps (TT), +9.5 ps (FF); hold +3.0 ps (SS), +12.7 ps (TT), +9.2 ps (FF); shift passes | top-signoff-6 |
-| Top slew, lane pins | 120 ps (the lanes' views) | no pin over | top-signoff-6 |
-| Top flat timing, lanes' netlists and SPEF | 0 | func setup +3.7 ps and hold +4.5 ps (SS), +5.6 ps and +9.2 ps (FF); shift passes at SS and FF | checks-9 |
-| Top static IR drop | 2.5% | 1.63% (worst rail) | top-signoff-6 |
-| Top DRC, LVS | clean | clean | top-signoff-6 |
-| Top power at the workload | | 112.6 mW (TT) | top-signoff-6 |
-| Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46 (18,428 scan flops); control outputs known: lane 8 of 8, top 18 of 18 | checks-9 |
-| Top die area | at most 59,600 um2 (goal) | 66,639 um2, a miss (every smaller outline overflowed, runs/top_outline_1.rst) | top-signoff-6 |
-| Full build, `make signoff` | 6 h of wall time | 5 h 32 min (19,947 s); the second ECO, its sign-off and checks took 1 h 33 min more | make-signoff-2 |
+| Lane setup and hold slack, SS and FF, both modes | 0 | +3.24 ps setup, +4.11 ps hold (fe_code window, SS); +5.46 ps setup and +8.04 ps hold at FF | make-signoff-3 (lane) |
+| fe_code against pi_fclk | 500 ± 40 ps | every lane at the top -6.0 to +27.2 ps at SS, -4.4 to +14.5 ps at FF, common-path credit, no clock uncertainty; through the lane's view at the top +10.4 ps setup and +3.0 ps hold at SS | make-signoff-3 |
+| Lane static IR drop | 0.5% per rail | 0.45% (3.15 mV) | make-signoff-3 (lane) |
+| Lane clock skew, port skew | 80 ps lane_clk, 50 ps | 61.6 ps, 48.1 ps (SS) | make-signoff-3 (lane) |
+| Lane power at the workload | | 8.01 mW (TT) | make-signoff-3 (lane) |
+| Lane DRC, LVS, routing | clean | clean | make-signoff-3 (lane) |
+| Utilization | lane 58%, top 52% | lane 59.6%; top 36.9% after the tree, a miss by 15.1 points | make-signoff-3 |
+| SLVT share | at most 25% | lane 0.2%, top 0% | make-signoff-3 |
+| Top core_clk skew and insertion, top and lanes, routed | 100 ps, 600 ps | 49.2 ps and 473.5 ps at SS, 37.7 ps and 294.3 ps at FF; lane_clk 61.6 ps (SS) | make-signoff-3 |
+| Top clock slew at TT | 60 ps | 41.4 ps | make-signoff-3 |
+| Top global route | no overflow | 0; no setup violation at a 40 ps margin after its repair | make-signoff-3 (make-signoff-2 and top-route-10 the same) |
+| Top detailed route | clean | 0 violations on the base and on the ECO (6 passes) | make-signoff-3 |
+| Top setup and hold slack, Liberty lanes | 0 | setup +10.4 ps (SS), +9.6 ps (TT), +9.5 ps (FF); hold +3.0 ps (SS), +12.7 ps (TT), +9.2 ps (FF); shift passes | make-signoff-3 |
+| Top slew, lane pins | 120 ps (the lanes' views) | no pin over | make-signoff-3 |
+| Top flat timing, lanes' netlists and SPEF | 0 | func setup +3.7 ps and hold +4.5 ps (SS), +5.6 ps and +9.2 ps (FF); shift passes at SS and FF | make-signoff-3 |
+| Top static IR drop | 2.5% | 1.63% (worst rail) | make-signoff-3 |
+| Top DRC, LVS | clean | clean | make-signoff-3 |
+| Top power at the workload | | 112.6 mW (TT) | make-signoff-3 |
+| Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46 (18,428 scan flops); control outputs known: lane 8 of 8, top 18 of 18 | make-signoff-3 |
+| Top die area | at most 59,600 um2 (goal) | 66,639 um2, a miss (every smaller outline overflowed, runs/top_outline_1.rst) | make-signoff-3 |
+| Full build, `make signoff` | 6 h of wall time | 4 h 38 min (16,670 s), one run from a fresh clone | make-signoff-3 |
 | CI on a fresh clone | 180 min | 15 min 15 s (commit 4a9f5e9); 18 min on c070c79 beside the full build | |
 
 Open items are listed in signoff/pending with their figures:
 
 - Two rows are the sign-off tool's ('tool:'), both still true on the
-  clean build (top-signoff-6) and under signoff 1.6d (tool-retry-1): the
-  1,048 nets between a die pin and the lane pin it abuts carry no wire,
-  so the parasitics check reads them as unrouted, and the port-buffer
-  check does not see the lane's own buffers at those pins through its
-  Liberty. The lane's electrical check (make-signoff-2) and the flow's
-  own unrouted-net check stand in; the flat timing check counts the 984
-  lane inputs that OpenSTA leaves without top-side parasitics and fails
-  on any other net without them.
+  clean build (make-signoff-3, under signoff 1.6d): the 1,048 nets
+  between a die pin and the lane pin it abuts carry no wire, so the
+  parasitics check reads them as unrouted, and the port-buffer check
+  does not see the lane's own buffers at those pins through its
+  Liberty. The lane's electrical check and the flow's own unrouted-net
+  check stand in, both run in make-signoff-3; the flat timing check
+  counts the 984 lane inputs that OpenSTA leaves without top-side
+  parasitics and fails on any other net without them.
 - The top's die area, 66,639 um2 against 59,600 um2, and with it the
   top's utilization of 36.9% against 52%.
-- `make signoff` ended with the top in `SIGNOFF FAIL` on its first ECO;
-  the top's sign-off figures come from the ECO run again on the same
-  base (see above). The ECO now repairs hold to 10 ps, which would
-  repair that miss inside `make signoff`; a new `make signoff` on the
-  current commit has not been run.
-- The routed base still misses setup on the register file's
-  bank-select to answer path by 14.8 ps (make-signoff-2), which the
-  ECO repairs by two resizes. The path's cells spread along the strip,
-  as the tap_start path of row R25 did; it has not been restructured.
+- The routed base misses setup on the register file's bank-select to
+  answer path by 14.8 ps (make-signoff-3, as in make-signoff-2), which
+  the ECO repairs by two resizes. The path's cells spread along the
+  strip, as the tap_start path of row R25 did; it has not been
+  restructured.
 
 ## Tools
 
