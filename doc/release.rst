@@ -25,7 +25,8 @@ Verdicts
      - SIGNOFF PASS, 27 passed (lane-release-3)
    * - jitter_canceller
      - SIGNOFF OPEN, 25 passed (make-signoff-3)
-     - running (top-release-3); on the equal database of top-eco-10, SIGNOFF FAIL, 26 passed (top-release-2)
+     - SIGNOFF FAIL, 26 passed; failed parasitics, electrical
+       (port_buffers) and goals, the open rows (top-release-3)
 
 The top's database of make-signoff-3 (its ECO, flow variant eco1, with
 a 10 ps hold margin) equals, in its odb, DEF and netlist, the eco2 of

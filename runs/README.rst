@@ -947,12 +947,23 @@ area without fill, taps or macros.
      - closure_5.rst
    * - top-release-3
      - jitter_canceller
-     - signoff run --release on the top of make-signoff-3: running when this row was first committed
+     - signoff run --release on the top of make-signoff-3 (commit 07817a3, -j 8): SIGNOFF FAIL, 26 passed; failed parasitics, electrical and goals, the rows that make-signoff-3 left open; record 19 of 19
      - +10.4 (fe_code, SS)
      - 0
      - +3.0 (SS)
      -
      - 0
+     -
+     -
+     - closure_5.rst
+   * - ci-6
+     - both
+     - .ci/run on a fresh clone of 93aefe1 under env -i with an empty HOME, beside top-release-3: passed in 918 s
+     -
+     -
+     -
+     -
+     -
      -
      -
      - closure_5.rst

@@ -178,7 +178,21 @@ In the clone::
    SIGNOFF PASS canceller_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
 
    signoff run signoff/jitter_canceller.toml --release -j 8 --out build/signoff/jitter_canceller_release
-   (running when this record was first committed; its result follows in the next commit)
+   SIGNOFF FAIL jitter_canceller (not signed off): 26 passed; failed: parasitics, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top's release run took 2,147 s and fails on exactly the rows that the
+sign-off run left open, since the release bars allow no open item; its
+record check (19 of 19) finds each figure within its bar of the one in
+runs/signoff.csv (2% of the figure, or 0.02 for slacks and counts);
+power reads 112.57 mW against the 112.575 mW written there, the rest
+print equal.
+
+CI (ci-6)
+---------
+
+``.ci/run`` on a fresh clone of commit 93aefe1 (the first commit of
+these records), under ``env -i`` with PATH, FLOW_HOME and PYTHON_EXE
+and an empty HOME, passed in 918 s, beside the top's release run.
 
 Layout pictures
 ---------------
