@@ -30,7 +30,17 @@ stand-in models of the history and the banks, with free resets and done
 latencies, passed to 60 core cycles and as an unbounded proof, and failed
 at step 25 with the registered match forced to 0. It found no fault.
 The harness is now the check formal-busy (tests/formal), whose catch
-case removes the registered match.
+case removes the registered match. Row R26 was found on the routed base
+of the top. Its change (the bank answer registered for WAIT_TAP) had one
+review of its own before its run, which worked the done pulse and the
+read value against the bank's ring port, stale pulses of the same bank
+and of others, ring and core resets in the done cycle and in the cycle
+after it, tap writes, and the select's stability. The review reran
+formal-busy on the change (proved to any depth) and ran it on three bad
+variants (the extra cycle not allowed by the harness, the select mask
+removed, the pulse held outside WAIT_TAP), each of which failed. It
+found no fault, and asked for a data check in the harness and a bench
+case with the abandoned access and the new one in different banks.
 
 Architecture
 ------------
@@ -427,3 +437,20 @@ Closure after RTL freeze
        formal-busy (proved to any depth) and formal-busy-catches (fails
        on a_hist_idle); setup on the routed top (make-signoff-2: no
        start flop among the misses, top-signoff-6: setup passes).
+   * - R26
+     - low
+     - The bank-select match of the tap done pulses and the read
+       multiplexer of the eight banks' values set the answer's enable and
+       data in one core cycle across the strip, and missed setup by
+       14.8 ps at SS on the routed base of the top before its ECO
+       (make-signoff-3, bank_select[1] to answer_data[1]).
+     - The register file registers the masked done pulse and the selected
+       value every cycle, and WAIT_TAP loads the answer from them, one
+       core cycle later. A new access to the same bank leaves DECODE two
+       cycles or more after the done pulse, and another bank's pulse is
+       masked by the select that DECODE already holds.
+     - formal-busy with the bank's read value free (a_tap_answer and
+       a_tap_data, proved to any depth) and formal-busy-catches (the select
+       mask removed, the answer taken a cycle early); the top bench's
+       runs with the cross-bank case of ring_reset_tap; setup on the
+       routed base of the top (make-signoff-4).

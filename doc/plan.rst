@@ -469,6 +469,12 @@ ring_clk, ten core_clk cycles apart. A tap access still starts its
 controller with one strobe, so an SRAM write and the live write of the
 same access stay in one cycle.
 
+A tap access answers one core_clk cycle after its bank's done pulse. The
+register file registers the done pulse, masked by the bank select, and
+the bank's read value, and WAIT_TAP loads the answer from those
+registers. The same match and read multiplexer in one cycle missed setup
+by 14.8 ps at SS on the routed base before the ECO (make-signoff-3).
+
 Latency
 -------
 

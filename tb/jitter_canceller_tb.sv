@@ -4022,6 +4022,7 @@ module jitter_canceller_tb;
   localparam int ABANDON_MERGE = 1;
   localparam int ABANDON_LIVE = 2;
   localparam int WAIT_LANE = 5;
+  localparam int OTHER_LANE = 2;
 
   function automatic string abandoned_name(input int kind);
     case (kind)
@@ -4031,11 +4032,13 @@ module jitter_canceller_tb;
     endcase
   endfunction
 
-  // Core reset, a tap access that waits for bank_ready, ring_rst_n while it waits, then a new access to the same bank
-  task automatic ring_reset_over_tap_access(input int kind, input bit new_write, input real core_length,
-                                            input real offset, input int round);
+  // Core reset, a tap access that waits for bank_ready, ring_rst_n while it waits, then a new access to new_lane's bank
+  task automatic ring_reset_over_tap_access(input int kind, input int new_lane, input bit new_write,
+                                            input real core_length, input real offset, input int round);
     logic [15:0] marker;
     logic [15:0] marker_address;
+    logic [15:0] other_marker;
+    logic [15:0] other_address;
     logic [15:0] old_address;
     logic [15:0] old_data;
     logic [15:0] new_address;
@@ -4050,17 +4053,31 @@ module jitter_canceller_tb;
     marker_address = 16'(tap_address(WAIT_LANE, 2, 1));
     old_address = 16'(tap_address(WAIT_LANE, kind == ABANDON_LIVE ? 0 : 1, 0));
     old_data = 16'(16'h1100 + round);
-    new_address = 16'(tap_address(WAIT_LANE, 1, 2));
+    new_address = 16'(tap_address(new_lane, 1, 2));
     new_data = 16'(16'h2200 + round);
+    other_marker = 16'(16'hc300 + round);
+    other_address = 16'(tap_address(new_lane, 2, 1));
     new_name = new_write ? "write" : "read";
-    label = $sformatf("%s abandoned, then a %s, core_rst_n %0.0f ns, ring_rst_n %0.0f ns after the last byte",
-                      abandoned_name(kind), new_name, core_length, offset);
+    label = $sformatf("%s abandoned, then a %s in lane %0d, core_rst_n %0.0f ns, ring_rst_n %0.0f ns after the last byte",
+                      abandoned_name(kind), new_name, new_lane, core_length, offset);
 
     // Read a marker through the bank last, so that a stale answer is told apart from a cleared tap
     reg_write(marker_address, marker);
     reg_read(marker_address, value);
     if (value != marker) fail($sformatf("marker tap read 0x%04h, written 0x%04h", value, marker));
     else check_count[CK_REGISTER]++;
+
+    // Leave a second marker in the new access's bank when it is another lane's
+    // The register file then answers with this marker if it takes lane WAIT_LANE's done pulse for the new read.
+    if (new_lane != WAIT_LANE) begin
+      reg_write(other_address, other_marker);
+      reg_read(other_address, value);
+      if (value != other_marker) begin
+        fail($sformatf("lane %0d marker tap read 0x%04h, written 0x%04h", new_lane, value, other_marker));
+      end else begin
+        check_count[CK_REGISTER]++;
+      end
+    end
 
     // Core reset, then the access that waits for bank_ready
     @(posedge ring_clk);
@@ -4074,7 +4091,7 @@ module jitter_canceller_tb;
     ring_send_raw(kind == ABANDON_READ ? 8'h00 : 8'h80, old_address[15:8], old_address[7:0], old_data[15:8],
                   old_data[7:0], 5'b11111);
 
-    // Abandon it, then send the new access to tap 2 of bin 1
+    // Abandon it, then send the new access to tap 2 of bin 1 of new_lane
     // A read carries data bytes too, which must be ignored.
     #(offset - 1.0);
     pulse_resets(RESET_RING, '0, 0.0, 30.0, 0.0, 0.0);
@@ -4084,7 +4101,8 @@ module jitter_canceller_tb;
     if (!answered) begin
       fail($sformatf("%s: no response to the new access", label));
     end else if (status != 8'h00 || value != 16'h0000) begin
-      fail($sformatf("%s: answered status 0x%02h data 0x%04h, expected 0x00 and 0x0000", label, status, value));
+      fail($sformatf("%s: answered status 0x%02h data 0x%04h, expected 0x00 and 0x0000%s", label, status, value,
+                     new_lane != WAIT_LANE && value == other_marker ? ", got the bank's last read before core_rst_n" : ""));
     end else begin
       check_count[CK_ABANDONED]++;
     end
@@ -4098,7 +4116,8 @@ module jitter_canceller_tb;
     // Read back both targets, since the abandoned access runs to its end before the new one starts
     reg_read(new_address, value);
     if (value != (new_write ? new_data : 16'h0000)) begin
-      fail($sformatf("%s: tap 2 of bin 1 read 0x%04h, expected 0x%04h", label, value, new_write ? new_data : 16'h0000));
+      fail($sformatf("%s: lane %0d tap 2 of bin 1 read 0x%04h, expected 0x%04h", label, new_lane, value,
+                     new_write ? new_data : 16'h0000));
     end else begin
       check_count[CK_ABANDONED]++;
     end
@@ -4114,8 +4133,11 @@ module jitter_canceller_tb;
   endtask
 
   // Ring resets over tap accesses that wait for the SRAM clear after core_rst_n
+  // The new access goes to the waiting bank, then to another bank. Both banks leave the clear on one edge, so the
+  // waiting bank's done pulse lands while the other bank serves the new access.
   task automatic test_ring_reset_tap();
     int round;
+    int new_lane;
     bring_up(0);
     for (int l = 0; l < lane_count; l++) begin
       go_lost(l, "");
@@ -4125,21 +4147,25 @@ module jitter_canceller_tb;
     end
     ripple_mode = RIPPLE_ZERO;
     round = 0;
-    for (int kind = 0; kind < 3; kind++) begin
-      // Sweep ring_rst_n in ring_clk periods, alternating a new read and a new write
-      progress($sformatf("ring_reset_tap: %s abandoned, ring_rst_n 20 to 130 ns after its last byte",
-                         abandoned_name(kind)));
-      for (int step = 0; step < 12; step++) begin
-        ring_reset_over_tap_access(kind, step % 2 == 1, 50.0, 20.0 + 10.0 * step, round);
-        round++;
-      end
+    for (int pass = 0; pass < 2; pass++) begin
+      new_lane = pass == 0 ? WAIT_LANE : OTHER_LANE;
+      for (int kind = 0; kind < 3; kind++) begin
+        // Sweep ring_rst_n in ring_clk periods, alternating a new read and a new write
+        progress($sformatf("ring_reset_tap: %s abandoned, new access in lane %0d, ring_rst_n 20 to 130 ns after its last byte",
+                           abandoned_name(kind), new_lane));
+        for (int step = 0; step < 12; step++) begin
+          ring_reset_over_tap_access(kind, new_lane, step % 2 == 1, 50.0, 20.0 + 10.0 * step, round);
+          round++;
+        end
 
-      // Step core_rst_n by 1 ns across a ring_clk period, which moves the end of the SRAM clear against the new read
-      // one core_clk cycle at a time
-      progress($sformatf("ring_reset_tap: %s abandoned, core_rst_n 51 to 59 ns", abandoned_name(kind)));
-      for (int length = 51; length < 60; length++) begin
-        ring_reset_over_tap_access(kind, 1'b0, real'(length), 60.0, round);
-        round++;
+        // Step core_rst_n by 1 ns across a ring_clk period, which moves the end of the SRAM clear against the new read
+        // one core_clk cycle at a time
+        progress($sformatf("ring_reset_tap: %s abandoned, new access in lane %0d, core_rst_n 51 to 59 ns",
+                           abandoned_name(kind), new_lane));
+        for (int length = 51; length < 60; length++) begin
+          ring_reset_over_tap_access(kind, new_lane, 1'b0, real'(length), 60.0, round);
+          round++;
+        end
       end
     end
   endtask
@@ -4234,6 +4260,7 @@ module jitter_canceller_tb;
       "bins_reset": watchdog_ns = 40000.0;
       "edges": watchdog_ns = 60000.0;
       "reset_history": watchdog_ns = 40000.0;
+      "ring_reset_tap": watchdog_ns = 200000.0;
       default: watchdog_ns = 90000.0;
     endcase
     fork

@@ -94,6 +94,7 @@ module register_file #(
   logic [7:0]  select_deadzone;
   logic [7:0]  select_delay;
   logic [15:0] tap_value;
+  logic [15:0] bank_value;
   logic        bank_done;
   logic        hist_busy;
   logic [7:0]  tap_busy;
@@ -262,7 +263,25 @@ module register_file #(
     end
   end
 
-  assign bank_done = |(tap_done & bank_select);
+  // Register the bank answer
+  // The select match and the read multiplexer set the answer's enable
+  // and data across the strip in one core cycle, and missed setup by
+  // 14.8 ps at SS on the routed base before the ECO (make-signoff-3).
+  // WAIT_TAP takes the done pulse and the value one cycle later. A new
+  // access to the same bank leaves DECODE no earlier than two cycles
+  // after its done pulse, and another bank's pulse is masked by the
+  // select that DECODE already holds.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      bank_done <= 1'b0;
+    end else begin
+      bank_done <= |(tap_done & bank_select);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    bank_value <= tap_value;
+  end
 
   always_comb begin
     read_value = 16'd0;
@@ -397,7 +416,7 @@ module register_file #(
     end else if ((state == WAIT_HIST) && hist_done) begin
       answer_data <= {{8{hist_sample[7]}}, hist_sample};
     end else if ((state == WAIT_TAP) && bank_done) begin
-      answer_data <= is_write ? 16'd0 : tap_value;
+      answer_data <= is_write ? 16'd0 : bank_value;
     end
   end
 

@@ -32,7 +32,8 @@ module register_busy #(
   input  logic [15:0] free_request_address,
   input  logic [15:0] free_request_data,
   input  logic        free_hist_fire,
-  input  logic [7:0]  free_tap_fire
+  input  logic [7:0]  free_tap_fire,
+  input  logic [7:0][15:0] free_tap_rdata
 );
 
   localparam logic [2:0] DECODE = 3'd3;
@@ -130,7 +131,7 @@ module register_busy #(
     .tap_index        (tap_index),
     .tap_data         (tap_data),
     .tap_done         (tap_done),
-    .tap_rdata        ('0)
+    .tap_rdata        (free_tap_rdata)
   );
 
   // Request tag and the address as captured
@@ -200,6 +201,25 @@ module register_busy #(
   assign taken_tap = (taken_address[15:13] == 3'b100);
   assign selected_busy = (taken_hist && hist_busy_m) || (taken_tap && tap_busy_m[bank]);
 
+  // Done pulse of the request in hand, one cycle late as the register file takes it
+  logic        tap_answered;
+  logic [15:0] tap_expected;
+  logic        tap_loaded;
+  logic [15:0] tap_loaded_value;
+
+  always_ff @(posedge core_clk) begin
+    tap_answered <= taken_tap && tap_done[bank] && (tap_owner[bank] == request_id);
+  end
+
+  // Track the owner bank's read value into the answer
+  always_ff @(posedge core_clk) begin
+    if (taken_tap && tap_done[bank] && (tap_owner[bank] == request_id)) begin
+      tap_expected <= taken_write ? 16'd0 : free_tap_rdata[bank];
+    end
+    tap_loaded <= (dut.state == WAIT_TAP) && dut.cross_rst_n && dut.bank_done;
+    tap_loaded_value <= tap_expected;
+  end
+
   always_ff @(posedge core_clk) begin
     if ((dut.state == DECODE) && dut.cross_rst_n && !selected_busy) begin
       if (decode_idle != 4'hF) decode_idle <= decode_idle + 4'd1;
@@ -226,7 +246,10 @@ module register_busy #(
       a_hist_owned: assert (!((dut.state == WAIT_HIST) && dut.cross_rst_n)
                             || hist_start || (hist_busy_m && (hist_owner == request_id)));
       a_tap_owned: assert (!((dut.state == WAIT_TAP) && dut.cross_rst_n)
-                           || tap_start[bank] || (tap_busy_m[bank] && (tap_owner[bank] == request_id)));
+                           || tap_start[bank] || (tap_busy_m[bank] && (tap_owner[bank] == request_id))
+                           || tap_answered);
+      a_tap_answer: assert (!((dut.state == WAIT_TAP) && dut.cross_rst_n && dut.bank_done) || tap_answered);
+      a_tap_data: assert (!tap_loaded || (answer_data == tap_loaded_value));
 
       // DECODE holds only on a busy unit, and briefly after it
       a_decode_free: assert (!((dut.state == DECODE) && dut.cross_rst_n && !selected_busy)
