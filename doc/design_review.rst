@@ -452,5 +452,7 @@ Closure after RTL freeze
      - formal-busy with the bank's read value free (a_tap_answer and
        a_tap_data, proved to any depth) and formal-busy-catches (the select
        mask removed, the answer taken a cycle early); the top bench's
-       runs with the cross-bank case of ring_reset_tap; setup on the
-       routed base of the top (make-signoff-4).
+       runs with the cross-bank case of ring_reset_tap (top-function-2);
+       setup on the routed top (make-signoff-4: the base meets every
+       limit before its ECO, worst setup +56.2 ps; answer_data +84.0 ps
+       at SS in sign-off).

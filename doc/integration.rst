@@ -17,8 +17,8 @@ block, connects it and signs off around it. What the ports do and the
 register map are given in the Interface specification, and the design
 in the Jitter canceller specification. Both are cited below by section.
 
-The lane partition is signed off (make-signoff-3, one ``make signoff``
-from a fresh clone of commit 07817a3, with the same layout and views as
+The lane partition is signed off (make-signoff-4, one ``make signoff``
+from a fresh clone of commit a6efb6a, with the same layout and views as
 lane-signoff-12). The top is not. Its delivered database is the top of
 that build after its ECO (flow variant eco1), and its sign-off run in
 that build ended in SIGNOFF OPEN: timing at every corner and mode, the
@@ -490,20 +490,20 @@ column.
      - Run
    * - core_clk insertion delay, pin to registers, top and lanes
      - 600 ps
-     - 473.5 ps at SS, 294.3 ps at FF
-     - make-signoff-3
+     - 487.3 ps at SS, 305.1 ps at FF
+     - make-signoff-4
    * - core_clk skew, top and lanes
      - 100 ps
-     - 49.2 ps at SS, 37.7 ps at FF
-     - make-signoff-3
+     - 55.5 ps at SS, 42.6 ps at FF
+     - make-signoff-4
    * - lane_clk skew in a lane
      - 80 ps
      - 61.6 ps at SS
-     - lane-signoff-12, make-signoff-3
+     - lane-signoff-12, make-signoff-4
    * - clock slew at TT
      - 60 ps
-     - 41.4 ps
-     - make-signoff-3
+     - 31.1 ps
+     - make-signoff-4
 
 Port budgets
 ~~~~~~~~~~~~
@@ -594,15 +594,15 @@ and hold that none is more than 40 ps early, less the uncertainty.
      - lane-fe-1
    * - top, through the lane's view, setup and hold slack
      - +10.4 ps, +3.0 ps
-     - +9.5 ps, hold passes (+9.2 ps is the worst hold at FF)
-     - make-signoff-3
+     - +9.5 ps, hold passes (+5.2 ps is the worst hold at FF)
+     - make-signoff-4
    * - top, flat, every lane's skew with common-path credit
      - -6.0 to +27.2 ps
      - -4.4 to +14.5 ps
-     - make-signoff-3
+     - make-signoff-4
 
 The top's sign-off run with the current lane passes the window at every
-lane (make-signoff-3), though the top as a whole is not signed off. Through a Liberty view the clock
+lane (make-signoff-4), though the top as a whole is not signed off. Through a Liberty view the clock
 path that code and pi_fclkN share inside the lane gets no common-path
 credit, which costs a few picoseconds of the window (Design review, row
 R16).
@@ -715,20 +715,20 @@ chains straight to its pins, and no chain crosses a level.
    * - 40 to 43
      - top
      - core_clk
-     - 922, 923, 922, 923
-     - make-signoff-3
+     - 926, 927, 927, 927
+     - make-signoff-4
    * - 44
      - top
      - rs_clk
      - 138
-     - make-signoff-3
+     - make-signoff-4
    * - 45
      - top
      - ring_clk
      - 56
-     - make-signoff-3
+     - make-signoff-4
 
-The longest chain takes 923 shift cycles to load, 9.23 us at 100 MHz. Run
+The longest chain takes 927 shift cycles to load, 9.27 us at 100 MHz. Run
 core_clk, rs_clk, ring_clk and all lane_clkN during shift, because each
 chain shifts on its clock. A chain inverts its data once for each
 flip-flop whose cell has only an inverted output. The chain order, from
@@ -807,15 +807,15 @@ is outside this budget.
    * - top static IR drop
      - 2.5%
      - 1.63% on the worse rail
-     - make-signoff-3
+     - make-signoff-4
    * - lane power at the workload, TT
      -
      - 8.01 mW
      - lane-signoff-12
    * - block power at the workload, TT
      -
-     - 112.6 mW
-     - make-signoff-3
+     - 112.7 mW
+     - make-signoff-4
 
 The block's figure counts the SRAMs at 1.5 mW for each 256x64 and 3.0 mW
 for the 256x128, on top of the cell power of the workload run.
@@ -885,8 +885,8 @@ Open items
 The top's open items are listed with their figures in the project's
 pending list. The one that you will see at your level is the die area
 (66,639 um² against a goal of 59,600 um²), and with it the top's
-utilization (36.9% against 52%, make-signoff-3). The sign-off tool reads the
+utilization (37.0% against 52%, make-signoff-4). The sign-off tool reads the
 1,048 abutting pin pairs on the south edge as unrouted and the 1,040
 ports there as unbuffered; the buffers sit inside the lanes at those
-pins. The views of release 1.0 come from the top of make-signoff-3 (handoff-4), which
-is not signed off for these reasons (see the Release 1.0 notes).
+pins. The views of release 1.1 come from the top of make-signoff-4 (handoff-5), which
+is not signed off for these reasons (see the Release 1.1 notes).

@@ -967,3 +967,58 @@ area without fill, taps or macros.
      -
      -
      - closure_5.rst
+   * - top-function-2
+     - jitter_canceller
+     - make top-function on the registered bank answer (commit a6efb6a): bench 24 of 24 (ring_reset_tap with the new access in another lane's bank), coverage 99.5% lines and 99.3% branches, mutants 27 of 30 (survivors 17, 29 and 30) and 20 of 20; formal-busy proved, its three catches fail
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure_6.rst
+   * - make-signoff-4
+     - both
+     - make signoff on a fresh clone of a6efb6a (bank answer registered): lane and views 4,699 s (same odb and Liberty as make-signoff-3), lane SIGNOFF PASS (26 passed); top to GDS 11,491 s, routed base with no violation (+56.2 ps setup, +5.2 ps hold in the ECO's view), ECO kept the route; top SIGNOFF OPEN (25 passed; parasitics and port_buffers 'tool:', die-area goal); own checks pass but top utilization 37.0%; scan 46 of 46, reset 18 of 18; 13,589 s in all
+     - +3.24 (lane, fe_code); top +9.5 (FF)
+     - 0
+     - lane +4.11 (fe_code, SS); top +3.0 (SS)
+     - 0
+     - 0
+     - 25,887 placed
+     - 3,442
+     - closure_6.rst
+   * - lane-release-4
+     - canceller_lane
+     - signoff run --release on the lane of make-signoff-4: SIGNOFF PASS (27 passed), 1,326 s
+     - +3.24 (fe_code)
+     - 0
+     - +4.11 (fe_code, SS)
+     -
+     - 0
+     - 18,937 (synthesis)
+     - 2,772
+     - closure_6.rst
+   * - handoff-5
+     - both
+     - make handoff on both levels of make-signoff-4 (eco1 of each, commit a6efb6a, clean tree), read back in OpenROAD and OpenSTA: 12 of 12 cases pass, catches reject all four bad inputs
+     - +10.4 (func, SS)
+     - 0
+     - +3.0 (func, SS)
+     -
+     -
+     -
+     -
+     - closure_6.rst
+   * - top-release-4
+     - jitter_canceller
+     - signoff run --release on the top of make-signoff-4 (commit a6efb6a, -j 8): SIGNOFF FAIL, 26 passed; failed parasitics, electrical and goals, the rows that make-signoff-4 left open; record 19 of 19; 1,915 s
+     - +10.4 (fe_code, SS)
+     - 0
+     - +3.0 (SS)
+     -
+     - 0
+     -
+     -
+     - closure_6.rst

@@ -19,81 +19,76 @@ review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.0 ([doc/release.rst](doc/release.rst)) is the design of the
+Release 1.1 ([doc/release.rst](doc/release.rst)) is the design of the
 clean build below, with its hand-off views. Figures come from that build;
 each names the run that made it (see [runs/](runs/README.rst); this
-round's record is runs/closure_5.rst).
+round's record is runs/closure_6.rst).
 
-One `make signoff` on a fresh clone of commit 07817a3, with build/
-empty (make-signoff-3), built and signed off both levels in 16,670 s
-(4 h 38 min): the lane and its views in 4,831 s, the top to GDS with
-its ECO 14,034 s after the start.
+One `make signoff` on a fresh clone of commit a6efb6a, with build/
+empty (make-signoff-4), built and signed off both levels in 13,589 s
+(3 h 46 min): the lane and its views in 4,699 s, the top to GDS
+11,491 s after the start.
 
 The lane is signed off: its sign-off run ends in `SIGNOFF PASS` (26
 passed), and `signoff run --release` on it in `SIGNOFF PASS` (27
-passed, lane-release-3). The lane is 49.680 x 97.200 um (4,829 um2,
+passed, lane-release-4). The lane is 49.680 x 97.200 um (4,829 um2,
 within its 4,990 um2 goal).
 
 The top is not signed off. Its sign-off run ends in `SIGNOFF OPEN` (25
 passed): setup, hold and slew pass at every corner and mode, DRC, LVS
 and IR drop pass, and what is open is only what signoff/pending lists,
-the two 'tool:' rows and the die-area goal. Its routed base missed
-setup on one register-file read by 14.8 ps, which the ECO repaired by
-two resizes, with 15 hold buffers to a 10 ps margin. `signoff run
---release` on the top (top-release-3) ends in `SIGNOFF FAIL` on exactly
-those open rows, since the release bars allow none. The project's own
-checks in the same build pass but the top's utilization. The hand-off
-views of both levels come from this build (handoff-4).
+the two 'tool:' rows and the die-area goal. Its routed base met setup,
+hold, slew and capacitance before the ECO (+56.2 ps setup, +5.2 ps hold
+on its extraction), so the ECO kept the route. `signoff run --release`
+on the top (top-release-4) ends in `SIGNOFF FAIL` on exactly those open
+rows, since the release bars allow none. The project's own checks in
+the same build pass but the top's utilization. The hand-off views of
+both levels come from this build (handoff-5).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Codes per lane per cycle | 100% | 100% | make-signoff-3 (lane and top, bench workload) |
-| Ripple latency, pins to code | at most 24 cycles | 16.48 cycles | make-signoff-3 (lane and top, bench workload) |
-| Swap pause | at most 10 cycles | 6 cycles | make-signoff-3 (lane and top, bench workload) |
-| Coverage, lines and branches | 90% | lane 100% and 100%, top 99.5% and 99.3% | make-signoff-3 |
-| Mutants caught | 85% all, 70% control | lane 30 of 30 (a 31st, mutant 7, proved equivalent by signoff 1.6d) and 18 of 20 (survivors 95 and 99), top 27 of 30 and 20 of 20 (survivors 17, 29 and 30), each survivor worked through in runs/bench_mutants_3.rst | make-signoff-3 |
-| Register file busy hold | proved | proved to any depth; fails on the register file without it | formal-busy (CI) |
-| Lane setup and hold slack, SS and FF, both modes | 0 | +3.24 ps setup, +4.11 ps hold (fe_code window, SS); +5.46 ps setup and +8.04 ps hold at FF | make-signoff-3 (lane) |
-| fe_code against pi_fclk | 500 ± 40 ps | every lane at the top -6.0 to +27.2 ps at SS, -4.4 to +14.5 ps at FF, common-path credit, no clock uncertainty; through the lane's view at the top +10.4 ps setup and +3.0 ps hold at SS | make-signoff-3 |
-| Lane static IR drop | 0.5% per rail | 0.45% (3.15 mV) | make-signoff-3 (lane) |
-| Lane clock skew, port skew | 80 ps lane_clk, 50 ps | 61.6 ps, 48.1 ps (SS) | make-signoff-3 (lane) |
-| Lane power at the workload | | 8.01 mW (TT) | make-signoff-3 (lane) |
-| Lane DRC, LVS, routing | clean | clean | make-signoff-3 (lane) |
-| Utilization | lane 58%, top 52% | lane 59.6%; top 36.9% after the tree, a miss by 15.1 points | make-signoff-3 |
-| SLVT share | at most 25% | lane 0.2%, top 0% | make-signoff-3 |
-| Top core_clk skew and insertion, top and lanes, routed | 100 ps, 600 ps | 49.2 ps and 473.5 ps at SS, 37.7 ps and 294.3 ps at FF; lane_clk 61.6 ps (SS) | make-signoff-3 |
-| Top clock slew at TT | 60 ps | 41.4 ps | make-signoff-3 |
-| Top global route | no overflow | 0; no setup violation at a 40 ps margin after its repair | make-signoff-3 (make-signoff-2 and top-route-10 the same) |
-| Top detailed route | clean | 0 violations on the base and on the ECO (6 passes) | make-signoff-3 |
-| Top setup and hold slack, Liberty lanes | 0 | setup +10.4 ps (SS), +9.6 ps (TT), +9.5 ps (FF); hold +3.0 ps (SS), +12.7 ps (TT), +9.2 ps (FF); shift passes | make-signoff-3 |
-| Top slew, lane pins | 120 ps (the lanes' views) | no pin over | make-signoff-3 |
-| Top flat timing, lanes' netlists and SPEF | 0 | func setup +3.7 ps and hold +4.5 ps (SS), +5.6 ps and +9.2 ps (FF); shift passes at SS and FF | make-signoff-3 |
-| Top static IR drop | 2.5% | 1.63% (worst rail) | make-signoff-3 |
-| Top DRC, LVS | clean | clean | make-signoff-3 |
-| Top power at the workload | | 112.6 mW (TT) | make-signoff-3 |
-| Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46 (18,428 scan flops); control outputs known: lane 8 of 8, top 18 of 18 | make-signoff-3 |
-| Top die area | at most 59,600 um2 (goal) | 66,639 um2, a miss (every smaller outline overflowed, runs/top_outline_1.rst) | make-signoff-3 |
-| Full build, `make signoff` | 6 h of wall time | 4 h 38 min (16,670 s), one run from a fresh clone | make-signoff-3 |
+| Codes per lane per cycle | 100% | 100% | make-signoff-4 (lane and top, bench workload) |
+| Ripple latency, pins to code | at most 24 cycles | 16.48 cycles | make-signoff-4 (lane and top, bench workload) |
+| Swap pause | at most 10 cycles | 6 cycles | make-signoff-4 (lane and top, bench workload) |
+| Coverage, lines and branches | 90% | lane 100% and 100%, top 99.5% and 99.3% | make-signoff-4 |
+| Mutants caught | 85% all, 70% control | lane 30 of 30 (a 31st, mutant 7, proved equivalent by signoff 1.6d) and 18 of 20 (survivors 95 and 99), top 27 of 30 and 20 of 20 (survivors 17, 29 and 30), each survivor worked through in runs/bench_mutants_3.rst | make-signoff-4 |
+| Register file busy hold and tap answer | proved | proved to any depth; fails on the register file without the busy match, with the bank select unmasked, and with the answer taken a cycle early | formal-busy (CI) |
+| Lane setup and hold slack, SS and FF, both modes | 0 | +3.24 ps setup, +4.11 ps hold (fe_code window, SS); +5.46 ps setup and +8.04 ps hold at FF | make-signoff-4 (lane) |
+| fe_code against pi_fclk | 500 ± 40 ps | every lane at the top -6.0 to +27.2 ps at SS, -4.4 to +14.5 ps at FF, common-path credit, no clock uncertainty; through the lane's view at the top +10.4 ps setup and +3.0 ps hold at SS | make-signoff-4 |
+| Lane static IR drop | 0.5% per rail | 0.45% (3.15 mV) | make-signoff-4 (lane) |
+| Lane clock skew, port skew | 80 ps lane_clk, 50 ps | 61.6 ps, 48.1 ps (SS) | make-signoff-4 (lane) |
+| Lane power at the workload | | 8.01 mW (TT) | make-signoff-4 (lane) |
+| Lane DRC, LVS, routing | clean | clean | make-signoff-4 (lane) |
+| Utilization | lane 58%, top 52% | lane 59.6%; top 37.0% after the tree, a miss by 15.0 points | make-signoff-4 |
+| SLVT share | at most 25% | lane 0.2%, top 0% | make-signoff-4 |
+| Top core_clk skew and insertion, top and lanes, routed | 100 ps, 600 ps | 55.5 ps and 487.3 ps at SS, 42.6 ps and 305.1 ps at FF; lane_clk 61.6 ps (SS) | make-signoff-4 |
+| Top clock slew at TT | 60 ps | 31.1 ps | make-signoff-4 |
+| Top global route | no overflow | 0; no setup violation at a 40 ps margin after its repair | make-signoff-4 |
+| Top detailed route | clean | 0 violations on the base, which the ECO kept | make-signoff-4 |
+| Top setup and hold slack, Liberty lanes | 0 | setup +10.4 ps (SS), +9.6 ps (TT), +9.5 ps (FF); hold +3.0 ps (SS), +9.6 ps (TT), +5.2 ps (FF); shift passes; worst setup away from the fe_code window +56.2 ps (SS) | make-signoff-4 |
+| Top slew, lane pins | 120 ps (the lanes' views) | no pin over; worst 109.2 ps (SS) | make-signoff-4 |
+| Top flat timing, lanes' netlists and SPEF | 0 | func setup +3.7 ps and hold +4.5 ps (SS), +5.6 ps and +5.2 ps (FF); shift passes at SS and FF | make-signoff-4 |
+| Top static IR drop | 2.5% | 1.63% (worst rail) | make-signoff-4 |
+| Top DRC, LVS | clean | clean | make-signoff-4 |
+| Top power at the workload | | 112.7 mW (TT) | make-signoff-4 |
+| Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46 (18,445 scan flops); control outputs known: lane 8 of 8, top 18 of 18 | make-signoff-4 |
+| Top die area | at most 59,600 um2 (goal) | 66,639 um2, a miss (every smaller outline overflowed, runs/top_outline_1.rst) | make-signoff-4 |
+| Full build, `make signoff` | 6 h of wall time | 3 h 46 min (13,589 s), one run from a fresh clone | make-signoff-4 |
 | CI on a fresh clone | 180 min | 15 min 18 s (commit 93aefe1, beside the top's release run) | ci-6 |
 
 Open items are listed in signoff/pending with their figures:
 
 - Two rows are the sign-off tool's ('tool:'), both still true on the
-  clean build (make-signoff-3, under signoff 1.6d): the 1,048 nets
+  clean build (make-signoff-4, under signoff 1.6d): the 1,048 nets
   between a die pin and the lane pin it abuts carry no wire, so the
   parasitics check reads them as unrouted, and the port-buffer check
   does not see the lane's own buffers at those pins through its
   Liberty. The lane's electrical check and the flow's own unrouted-net
-  check stand in, both run in make-signoff-3; the flat timing check
+  check stand in, both run in make-signoff-4; the flat timing check
   counts the 984 lane inputs that OpenSTA leaves without top-side
   parasitics and fails on any other net without them.
 - The top's die area, 66,639 um2 against 59,600 um2, and with it the
-  top's utilization of 36.9% against 52%.
-- The routed base misses setup on the register file's bank-select to
-  answer path by 14.8 ps (make-signoff-3, as in make-signoff-2), which
-  the ECO repairs by two resizes. The path's cells spread along the
-  strip, as the tap_start path of row R25 did; it has not been
-  restructured.
+  top's utilization of 37.0% against 52%.
 
 ## Tools
 
@@ -113,8 +108,8 @@ lock,design,bench,coverage,mutants` on both levels; the lane's flow through
 placement with its constraint, macro and supply checks; the floorplan and
 scan check on the placed lane and the tests that show each check failing
 on a bad input; the top's synthesis; and `signoff run --early` on both
-levels; and the proof of the register file's busy hold (formal-busy) with
-the case that it must reject. On a fresh clone of commit 93aefe1 with an
+levels; and the proof of the register file's busy hold and tap answer
+(formal-busy) with the three cases that it must reject. On a fresh clone of commit 93aefe1 with an
 empty HOME it took 15 min 18 s of wall time, beside the top's release
 run (ci-6).
 
@@ -147,7 +142,7 @@ run (ci-6).
 | own-checks, own-checks-catches | flat timing, fe skew, clock skew, utilization, SLVT share, and their bad inputs |
 | fe-bits | setup and hold slack of each fe_code bit and edge on the lane, at SS and FF (triage) |
 | top-broadcast-slack | setup slack of the top's broadcasts into the lanes and of the register file's reads at one stage, on estimated wires (triage) |
-| formal-busy | proof, to any depth, that the register file never starts a busy history or bank and starts each request's unit once (and -catches) |
+| formal-busy | proof, to any depth, that the register file never starts a busy history or bank, starts each request's unit once, and answers a tap access with its own bank's value (and -catches) |
 | check-scan-shift, check-reset-x | scan shift through every chain, four-state reset check (and -catches) |
 | floorplan-files | outlines and pin scripts from the synthesized netlists |
 | check-floorplan | floorplan and scan targets on the placed levels |
