@@ -1022,3 +1022,14 @@ area without fill, taps or macros.
      -
      -
      - closure_6.rst
+   * - ci-7
+     - both
+     - .ci/run on a fresh clone of 2dcce83 under env -i with an empty HOME: passed in 846 s; formal-busy proved, its three catches fail
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure_6.rst

@@ -156,9 +156,10 @@ Sign-off verdicts
    OPEN  goals        3 of 4 items passed, 0 s
    SIGNOFF OPEN jitter_canceller (not signed off): 25 passed; open: parasitics, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-The clone has no lock folder beside it. ``signoff run --only lock`` on
-each level in the working checkout, whose signoff/ equals the clone's,
-is recorded in runs/README.rst. Both runs wrote their figures to
+The clone has no lock folder beside it, so its lock check is not
+applicable there. ``signoff run --only lock`` on each level in the
+working checkout at commit 2dcce83, whose signoff/ limits equal the
+clone's, passed (2 of 2 items each). Both runs wrote their figures to
 runs/signoff.csv; the lane's are unchanged and the top's changed in cell
 area, power, cells, timed endpoints and wire length.
 
@@ -242,6 +243,14 @@ took 1,915 s after ``make signoff`` had ended, and fails on exactly the
 rows that the sign-off run left open, since the release bars allow no
 open item. Its record check (19 of 19) finds each figure within its bar
 of the one that make-signoff-4 wrote to runs/signoff.csv.
+
+CI (ci-7)
+---------
+
+``.ci/run`` on a fresh clone of commit 2dcce83 (the records of this
+round), under ``env -i`` with PATH, FLOW_HOME and PYTHON_EXE and an
+empty HOME, passed in 846 s. formal-busy proved the register file to
+any depth, and formal-busy-catches caught all three bad variants.
 
 Layout pictures
 ---------------
