@@ -1033,3 +1033,25 @@ area without fill, taps or macros.
      -
      -
      - closure_6.rst
+   * - tool-retry-2
+     - jitter_canceller
+     - signoff 1.6d --only parasitics,electrical on the build of make-signoff-4: both 'tool:' rows read the abutting pin pairs as before (1,048 of 28,565 loaded nets without parasitics at SS, TT and FF; 1,040 ports without a buffer), 250 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure_6.rst
+   * - ci-8
+     - both
+     - .ci/run on a fresh clone of 814a138 under env -i with an empty HOME: passed in 846 s; the unmasked-done catch ended on a_tap_answer, the early-answer catch on a_tap_data
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure_6.rst

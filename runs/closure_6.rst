@@ -252,6 +252,45 @@ round), under ``env -i`` with PATH, FLOW_HOME and PYTHON_EXE and an
 empty HOME, passed in 846 s. formal-busy proved the register file to
 any depth, and formal-busy-catches caught all three bad variants.
 
+CI of the stop on commit f73631e, and its fix (ci-8)
+----------------------------------------------------
+
+The CI run of the stop on commit f73631e failed after 835 s in
+formal-busy-catches::
+
+   grep -q "failed assertion register_busy.a_tap_answer" build/formal/busy_unmasked.log
+   make[1]: *** [mk/formal.mk:28: formal-busy-catches] Error 1
+
+The proof of the variant with the unmasked done pulse had failed, as it
+must, but the target also required the failure to be on a_tap_answer.
+Six runs of that variant on this machine ended on a_tap_answer five
+times (steps 25, 35, 25, 39, 25) and on a_tap_data once (step 31): the
+PDR engine does not give the same trace from run to run. The CI excerpt
+does not name the assertion that the stop's run ended on. Both
+assertions fail for the same fault (the wait ends on another bank's done
+pulse, and the value taken then is not the one the bank gave), so the
+target now accepts a failure of either answer assertion and rejects a
+failure of any other (commit 814a138). A log whose only failed assertion
+is a_flags was tried against the two greps and rejected. The early-answer
+variant changes only answer_data, which only a_tap_data reads, and ended
+on a_tap_data in all four runs tried.
+
+``.ci/run`` on a fresh clone of commit 814a138, under ``env -i`` with
+PATH and PYTHON_EXE and an empty HOME, then passed in 846 s (ci-8).
+
+The 'tool:' rows again (tool-retry-2)
+-------------------------------------
+
+signoff is still 1.6d (installed on Dec 23). Both 'tool:' rows were run
+again on the build of make-signoff-4::
+
+   signoff run signoff/jitter_canceller.toml -j 2 --only parasitics,electrical
+     --out build/signoff/tool_retry_2
+
+and read the abutting pin pairs as before: ``1048 of 28565 loaded nets
+have no or partial parasitics`` at SS, TT and FF, and ``1040 ports meet
+logic with no buffer or pad between`` (250 s). Both rows stay.
+
 Layout pictures
 ---------------
 

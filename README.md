@@ -74,7 +74,7 @@ both levels come from this build (handoff-5).
 | Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46 (18,445 scan flops); control outputs known: lane 8 of 8, top 18 of 18 | make-signoff-4 |
 | Top die area | at most 59,600 um2 (goal) | 66,639 um2, a miss (every smaller outline overflowed, runs/top_outline_1.rst) | make-signoff-4 |
 | Full build, `make signoff` | 6 h of wall time | 3 h 46 min (13,589 s), one run from a fresh clone | make-signoff-4 |
-| CI on a fresh clone | 180 min | 14 min 6 s (commit 2dcce83) | ci-7 |
+| CI on a fresh clone | 180 min | 14 min 6 s (commit 814a138) | ci-8 |
 
 Open items are listed in signoff/pending with their figures:
 
@@ -110,8 +110,8 @@ scan check on the placed lane and the tests that show each check failing
 on a bad input; the top's synthesis; and `signoff run --early` on both
 levels; and the proof of the register file's busy hold and tap answer
 (formal-busy) with the three cases that it must reject. On a fresh
-clone of commit 2dcce83 with an empty HOME it took 14 min 6 s of wall
-time (ci-7).
+clone of commit 814a138 with an empty HOME it took 14 min 6 s of wall
+time (ci-8).
 
 ## Layout of the repository
 
