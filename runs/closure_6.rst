@@ -263,8 +263,9 @@ formal-busy-catches::
 
 The proof of the variant with the unmasked done pulse had failed, as it
 must, but the target also required the failure to be on a_tap_answer.
-Six runs of that variant on this machine ended on a_tap_answer five
-times (steps 25, 35, 25, 39, 25) and on a_tap_data once (step 31): the
+Fourteen runs of that variant on this machine ended on a_tap_answer 13
+times (at steps 25 to 39) and on a_tap_data once (step 31), and on no
+other assertion: the
 PDR engine does not give the same trace from run to run. The CI excerpt
 does not name the assertion that the stop's run ended on. Both
 assertions fail for the same fault (the wait ends on another bank's done
