@@ -248,7 +248,9 @@ Tap update
 The lane adapts at edge ``u`` when all of these hold: ``ADAPT`` is set,
 the lane has taken three history loads since its core reset, it has seen
 ``bank_ready`` high since its core reset, and ``u`` is not a frozen edge
-of a bin swap.
+of a bin swap. It adapts from the second edge after it captures
+``bank_ready`` high and from the second edge after its third history
+load.
 
 Phase bins and hysteresis
 -------------------------
@@ -268,7 +270,11 @@ Bin swap
 The lane raises ``bank_swap`` with ``bank_bin`` one edge after it captures
 a base code outside its held bin, and holds both until it captures
 ``bank_grant``. Call ``G`` the edge at which the lane captures
-``bank_grant``.
+``bank_grant``; ``bank_swap`` falls at G + 1. An idle controller
+registers ``bank_grant`` at the first edge at which it sees
+``bank_swap``, so G is three edges after the edge at which the lane
+captured the code outside its bin. A lane that requests again as its
+swap ends captures the next grant at G + 9.
 
 .. list-table::
    :header-rows: 1
@@ -479,6 +485,12 @@ Lane configuration and status
      - 8
      - code FIFO drops, wraps
 
+``cfg_adapt`` captured at edge ``u - 2`` enables the update at ``u``,
+``s[t]`` takes the ``cfg_mu`` captured at ``t + 2``, the base code
+captured at ``t`` is judged with the ``cfg_hyst`` captured at ``t - 1``,
+and a history word is converted with the ``cfg_deadzone`` captured at the
+same edge.
+
 ``stat_repeats`` and ``stat_drops`` are counted on lane_clk and reach
 core_clk as Gray codes through two-stage synchronizers, so a read can
 lag the count by a few cycles.
@@ -495,7 +507,8 @@ zero), the address high and low bytes, and the write data high and low
 bytes (ignored in a read). A cycle with ``ring_in_valid`` low inside a
 request discards it. The node answers with three bytes on three
 consecutive cycles with ``ring_out_valid`` high: a status byte, then the
-read data high and low bytes (zero for a write).
+read data high and low bytes (zero for a write and for status 0x01 or
+0x02).
 
 .. list-table::
    :header-rows: 1
@@ -509,8 +522,10 @@ read data high and low bytes (zero for a write).
    * - 0x02
      - no register at this address; nothing was done
 
-Send the next request only after the last byte of the response. A
-request that starts before that is ignored and gets no response. While
+Start the first request after ``ring_rst_n`` rises at the fourth ring_clk
+edge or later; an earlier one may be ignored. Send the next request only
+after the last byte of the response. A request that starts before that
+is ignored and gets no response. While
 the ring side is in reset the node ignores ``ring_in_*`` and keeps
 ``ring_out_valid`` low. An access whose core side is reset while it is
 in flight is answered with status 0x01, and a write in it may or may not
@@ -519,7 +534,8 @@ have taken effect before the reset cleared it.
 Register map
 ~~~~~~~~~~~~
 
-Addresses and data are 16 bits. Registers reset with the core domain.
+Addresses and data are 16 bits. Registers reset with the core domain,
+and RSLIP also with rs_rst_n.
 
 .. list-table::
    :header-rows: 1
@@ -590,6 +606,9 @@ Addresses and data are 16 bits. Registers reset with the core domain.
      - 0
      - tap k of bin b of lane N
 
+A write to a read-only register changes nothing and is answered 0x00.
+Bits outside the fields read 0 and ignore writes.
+
 LCTRL resets to ADAPT = 1, MU = 4 and HYST = 1. Write DELAY while ADAPT is
 0, and allow four frames (64 cycles) before setting ADAPT again, so that
 the lane's sign buffer is refilled at the new D. A HIST read returns the
@@ -636,8 +655,8 @@ request or pointer survives a reset of one side.
        waits until it has ended. Registers keep their values.
      - 30 ns
    * - rs_rst_n
-     - ripple capture and the ripple FIFO on both sides; the delay line
-       receives 0 until new samples arrive
+     - ripple capture, the ripple FIFO on both sides and RSLIP; the delay
+       line receives 0 until new samples arrive
      - 6 ns
    * - lane_rst_nN
      - lane N's code FIFO on both sides, its slip counters, ``feN_code``

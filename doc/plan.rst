@@ -392,7 +392,10 @@ reads are done, and words 1 to 3 at the edge after the lane shows each of
 them. The lane captures the four bank_wnext at G + 3 to G + 6, so its swap
 has ended once it has loaded word 3. The swap pause is the six frozen edges G + 1 to G + 6,
 four cycles inside the 10-cycle limit, and it does not depend on how long
-the request waited. The controller is busy for ten edges, G - 1 to G + 8.
+the request waited. The controller's registers are busy from G - 1 to
+G + 7, and it can register the next grant at G + 8 while the SRAM writes
+old word 3, so grants to one lane are at least nine edges apart (G and
+G + 9).
 
 A live write to the held bin that the controller registers at G - 2 at the
 latest reaches its tap at G, so the copy at G + 1 holds it and no
