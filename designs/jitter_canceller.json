@@ -139,7 +139,8 @@
       "+test=reset_sweep_core",
       "+test=edges",
       "+test=reset_history",
-      "+test=ring_reset_tap"
+      "+test=ring_reset_tap",
+      "+test=delay_raise"
     ]
   },
   "spec": "doc/plan.rst",

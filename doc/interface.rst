@@ -242,8 +242,10 @@ Tap update
    At every edge ``u`` at which the lane adapts,
    ``W_k[u] = sat16(W_k[u-1] + tern(d[n(u-4) - D - k]) * s[u-4])``, where
    ``sat16`` clamps to -32768 to 32767 and ``D`` is the lane's loop latency.
-   At other edges the taps keep their value, apart from swap loads and
-   ring writes.
+   A sample from before the last core reset (until 4,096 samples have
+   entered the window since it, an index that would be below 0) counts as
+   ``d = 0``, so its sign is 0. At other edges the taps keep their value,
+   apart from swap loads and ring writes.
 
 The lane adapts at edge ``u`` when all of these hold: ``ADAPT`` is set,
 the lane has taken three history loads since its core reset, it has seen
@@ -437,9 +439,13 @@ lanes 4 to 7 are driven from separate copies of the bus, each of which
 changes only in its own lanes' slots, so a lane must not use the word or
 the phase in any other cycle. The word and phase
 sent to lane N in its slot are those that make the lane's sign slice at
-each update equal ``tern(d[n(u-4) - D - k])``. The top sends a lane no
-load until the word's samples have been written since the core reset, so
-unknown SRAM contents never reach a lane. The smallest D that the
+each update equal ``tern(d[n(u-4) - D - k])``. The top sends every lane
+a load in its slot of every frame. A word not written since the core
+reset is sent as zeros, as a HIST read of it returns 0, so unknown SRAM
+contents never reach a lane and samples from before the core reset have
+sign 0. In a frame without a load, which happens only before the lane's
+first load after a core reset, the slice runs on past the end of the
+buffer and reads signs 0. The smallest D that the
 schedule allows is given in the plan; D below it is not supported.
 
 Lane configuration and status

@@ -318,8 +318,9 @@ for ``D <= 4,109 + P_w + P_r + N``. That is above the largest value of the
 12-bit DELAY register, so every D from D_min to 4,095 is supported. The
 reset value 64 is 38 cycles above D_min.
 
-After a core reset the history sends a lane no load until the word it
-needs has been written since the reset. A HIST read takes slot 9 of the
+The history sends every lane a load in every frame. A word not written
+since the core reset goes out as zeros, without an SRAM read, so samples
+from before the reset have sign 0. A HIST read takes slot 9 of the
 next frame. The sample index selects the word and the byte in it.
 
 Tap banks and bin swap

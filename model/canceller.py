@@ -602,15 +602,20 @@ class Top:
         newest = edge + 1 - delay
         word = newest // cv.SAMPLES_PER_WORD + 1
         phase = newest % cv.SAMPLES_PER_WORD
+        capture = edge + cv.HISTORY_READ_TO_CAPTURE
+        self.loads[n].append((capture, word, phase))
+
+        # send a zero word for samples from before the core reset
         if word < 0:
+            zeros = [0] * cv.SAMPLES_PER_WORD
+            self._history_at(capture - 1, lambda: self._drive_bus(n, zeros, phase))
             return
+
         readable = (edge - 1) // cv.FRAME - 1
         if word > readable:
             raise ModelError("DELAY %d of lane %d is below the history schedule's minimum" % (delay, n))
         if readable - word >= cv.HISTORY_WORDS:
             raise ModelError("DELAY %d of lane %d reaches past the history" % (delay, n))
-        capture = edge + cv.HISTORY_READ_TO_CAPTURE
-        self.loads[n].append((capture, word, phase))
 
         def read():
             samples = self.history[word % cv.HISTORY_WORDS]

@@ -69,7 +69,7 @@ SAMPLE_MODULUS = 4096
 # word and phase for the read at E come from the DELAY register as it was
 # after edge E - 3. Word w is written at SRAM edge 16w + 17, so lane N needs
 # D >= N + 19 and the top as a whole D >= 26. The model raises ModelError
-# below that. A load is sent only for a word written since the core reset.
+# below that. A word not written since the core reset is sent as zeros.
 FRAME = 16
 WRITE_SLOT = 0
 FIRST_READ_SLOT = 1

@@ -410,8 +410,7 @@ def ideal_slices(top, log, lane_index, first, last, deadzone=2):
         if not outputs.adapted:
             continue
         newest = edge - cv.STEP_LATENCY + cv.WINDOW_INDEX_OFFSET - delay
-        expect(newest - 15 >= 0, "lane %d adapted on unwritten history at edge %d" % (lane_index, edge))
-        expected = [model.ternary(top.aligned[newest - k], deadzone) for k in range(16)]
+        expected = [model.ternary(top.aligned[newest - k], deadzone) if newest >= k else 0 for k in range(16)]
         expect_equal(outputs.slice, expected, "lane %d slice at edge %d (D %d)" % (lane_index, edge, delay))
         checked += 1
     return checked
@@ -446,6 +445,40 @@ def check_history():
     else:
         raise CheckFailed("D = 25 on lane 7 was accepted")
     return "%d updates match tern(d[n(u-4)-D-k]), all 16 phases, D = N+19 to 4000" % checked
+
+
+def check_delay_raise():
+    generator = random.Random(11)
+    choices = [model.pack_votes([sign] * count) for sign in (1, -1) for count in (3, 17, 56)]
+    votes = lambda edge: [generator.choice(choices) for _ in range(8)]
+    sample = lambda edge: generator.randint(-128, 127)
+    top = model.Top()
+    log = {}
+    run_top(top, 400, votes=votes, sample=sample, log=log)
+
+    # raise D early with ADAPT low, lane 5 also at DEADZONE 0
+    raised = {1: (4095, 2, 2), 5: (1003, 0, 0)}
+    for lane, (delay, mu, deadzone) in raised.items():
+        top.access(0x0100 + 16 * lane, True, lctrl(adapt=0))
+        top.access(0x0101 + 16 * lane, True, deadzone)
+        top.access(0x0102 + 16 * lane, True, delay)
+    run_top(top, 80, votes=votes, sample=sample, log=log)
+    for lane, (delay, mu, deadzone) in raised.items():
+        top.access(0x0100 + 16 * lane, True, lctrl(mu=mu))
+    run_top(top, 4300 - top.edge - 1, votes=votes, sample=sample, log=log)
+
+    # zero signs until the samples at the new D exist, taps held meanwhile
+    summary = []
+    for lane, (delay, mu, deadzone) in raised.items():
+        checked = ideal_slices(top, log, lane, 410, top.edge, deadzone)
+        updates = [edge for edge in range(410, top.edge + 1) if log[edge][lane].adapted]
+        real = [edge for edge in updates if any(log[edge][lane].slice)]
+        expect(len(updates) > 3000 and real, "lane %d: %d updates, %d with history signs" % (lane, len(updates), len(real)))
+        expect(real[0] >= delay + 5, "lane %d used history at edge %d with D %d" % (lane, real[0], delay))
+        expect_equal(log[real[0] - 1][lane].taps, log[updates[0] - 1][lane].taps,
+                     "lane %d taps from edge %d to %d" % (lane, updates[0], real[0] - 1))
+        summary.append("D %d from edge %d, first history sign at %d (%d updates)" % (delay, updates[0], real[0], checked))
+    return ", ".join(summary)
 
 
 def check_history_ring():
@@ -638,6 +671,7 @@ CHECKS = [
     ("history ring read", check_history_ring),
     ("delay line", check_delay_line),
     ("history and sign buffer", check_history),
+    ("delay raised after reset", check_delay_raise),
     ("code FIFO", check_code_fifo),
     ("ripple FIFO", check_ripple_fifo),
     ("ring registers and banks", check_ring),

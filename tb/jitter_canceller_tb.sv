@@ -493,6 +493,14 @@ module jitter_canceller_tb;
     return int'(ripple_history[index & RIPPLE_MASK]);
   endfunction
 
+  // Samples from before the last core reset count as 0 in a tap update
+  // The first sample after the reset is known only to a few cycles of core_release_p, so a test that adapts on
+  // samples near it holds the ripple at 0 around the reset.
+  function automatic int update_sample(input int lane, input int index);
+    if (index - ripple_offset[lane] < core_release_p) return 0;
+    return ripple_at(index);
+  endfunction
+
   // Whether samples base-15 to base are all stored
   function automatic bit window_held(input int base);
     return base - TAPS + 1 >= 0 && base < r_count && base - TAPS + 1 >= r_count - RIPPLE_DEPTH + 64;
@@ -794,10 +802,10 @@ module jitter_canceller_tb;
         int base;
         bit held_window;
         base = p - 4 + ripple_offset[lane] - cfg_delay[lane];
-        held_window = window_held(base);
+        held_window = window_held(base) && base - TAPS + 1 - ripple_offset[lane] >= core_release_p;
         for (int k = 0; k < tap_count; k++) begin
           int sign;
-          sign = tern(held_window ? int'(ripple_history[(base - k) & RIPPLE_MASK]) : ripple_at(base - k),
+          sign = tern(held_window ? int'(ripple_history[(base - k) & RIPPLE_MASK]) : update_sample(lane, base - k),
                       cfg_deadzone[lane]);
           if (sign != 0) s.w[k] = sat16(s.w[k] + sign * stride);
         end
@@ -4170,6 +4178,84 @@ module jitter_canceller_tb;
     end
   endtask
 
+  // Raise DELAY with ADAPT low and the votes stopped, then adapt again with random votes
+  task automatic raise_delay(input int lane, input int delay, input int mu);
+    quiet_lane(lane);
+    reg_write(16'(16'h0100 + 16 * lane), 16'((cfg_hyst[lane] << 4) | (cfg_mu[lane] << 1)));
+    reg_write(16'(16'h0102 + 16 * lane), 16'(delay));
+    wait_cycles(80);
+    reg_write(16'(16'h0100 + 16 * lane), 16'((cfg_hyst[lane] << 4) | (mu << 1) | 1));
+    cfg_mu[lane] = mu;
+    cfg_delay[lane] = delay;
+    adapt_from[lane] = p_now + 8;
+    vote_mode[lane] = VOTE_RANDOM;
+    progress($sformatf("delay_raise: lane %0d adapts at D = %0d, MU = %0d, DEADZONE = %0d from cycle %0d after core_rst_n",
+                       lane, delay, mu, cfg_deadzone[lane], p_now - core_release_p));
+  endtask
+
+  // DELAY raised soon after core_rst_n, while the samples at the new D are still from before the reset
+  // Lane 5 goes first, because its samples at D = 1003 exist about 1,010 cycles after the reset.
+  task automatic test_delay_raise();
+    int raised [2] = '{5, 1};
+    int reads;
+    int value;
+    bring_up(0);
+    calibrate_ripple('1, 30000);
+
+    // Fill the whole history with random ripple, so that every word holds samples from before the reset
+    progress("delay_raise: history filled with random ripple");
+    while (p_now < core_release_p + 4400) @(posedge core_clk);
+
+    // Core reset alone, with the ripple at 0 across it and for 200 ns after it
+    progress("delay_raise: core_rst_n alone for 40 ns");
+    ripple_mode = RIPPLE_ZERO;
+    wait_cycles(60);
+    for (int l = 0; l < lane_count; l++) go_lost(l, "");
+    pulse_resets(RESET_CORE, '0, 40.0, 0.0, 0.0, 0.0);
+    fork
+      begin
+        #200.0;
+        ripple_mode = RIPPLE_RANDOM;
+        ripple_amplitude = 128;
+      end
+    join_none
+    fork
+      restart_after_core_reset();
+      begin
+        reg_write(16'h0151, 16'd0);
+        cfg_deadzone[5] = 0;
+      end
+    join
+
+    // Every lane adapts at D = 64 once the bank is ready
+    while (p_now < core_release_p + 300) @(posedge core_clk);
+    for (int l = 0; l < lane_count; l++) begin
+      vote_mode[l] = VOTE_RANDOM;
+      vote_amplitude[l] = 56;
+      adapt_from[l] = p_now + 2;
+    end
+    progress("delay_raise: every lane adapts at D = 64 with random votes");
+    while (p_now < core_release_p + 400) @(posedge core_clk);
+
+    // Read taps of lane 5 through its first frames at D = 1003
+    raise_delay(5, 1003, 0);
+    reads = 0;
+    while (p_now < core_release_p + 1100) begin
+      tap_read(5, 0, reads, value);
+      reads++;
+    end
+    raise_delay(1, 4095, 2);
+
+    // Read every tap of both lanes in turn until well after the samples at D = 4095 exist
+    reads = 0;
+    while (reads < 2 * TAPS || p_now < core_release_p + 4700) begin
+      tap_read(raised[reads % 2], 0, (reads / 2) % TAPS, value);
+      reads++;
+    end
+    progress($sformatf("delay_raise: %0d TAP reads of lanes 5 and 1, the last at cycle %0d after core_rst_n", reads,
+                       p_now - core_release_p));
+  endtask
+
   //--------------------------------------------------------------------------
   // Main sequence
   //--------------------------------------------------------------------------
@@ -4261,6 +4347,7 @@ module jitter_canceller_tb;
       "edges": watchdog_ns = 60000.0;
       "reset_history": watchdog_ns = 40000.0;
       "ring_reset_tap": watchdog_ns = 200000.0;
+      "delay_raise": watchdog_ns = 20000.0;
       default: watchdog_ns = 90000.0;
     endcase
     fork
@@ -4282,6 +4369,7 @@ module jitter_canceller_tb;
       "edges": test_edges();
       "reset_history": test_reset_history();
       "ring_reset_tap": test_ring_reset_tap();
+      "delay_raise": test_delay_raise();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(300);

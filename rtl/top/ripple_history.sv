@@ -38,6 +38,7 @@ module ripple_history (
   logic         write_slot;
   logic         lane_slot;
   logic         hist_slot;
+  logic         lane_load;
   logic         lane_written;
   logic         hist_written;
   logic         hist_pending;
@@ -54,12 +55,14 @@ module ripple_history (
   logic [3:0]   phase_3;
   logic         hist_3;
   logic         hist_valid_3;
+  logic         zero_3;
   logic         read_3;
 
   logic [7:0]   load_4;
   logic [3:0]   phase_4;
   logic         hist_4;
   logic         hist_valid_4;
+  logic         zero_4;
   logic         read_4;
 
   logic [127:0] read_word;
@@ -133,11 +136,15 @@ module ripple_history (
   end
 
   // Decode the frame slot of the next SRAM edge
-  // Words 0 to window_index[11:4]-1 have been written since reset until
-  // the buffer has wrapped once. A lane N with D below 19 + N asks for the
-  // word still being collected, which is refused here until the wrap.
+  // Every lane gets a load in its slot of every frame. Words 0 to
+  // window_index[11:4]-1 have been written since reset until the buffer
+  // has wrapped once; a lane's word outside them is sent as zeros, so a
+  // sample from before the core reset has sign 0, and the SRAM is not read
+  // for it. A lane N with D below 19 + N asks for the word still being
+  // collected, which is sent as zeros until the wrap.
   assign write_slot = started && (window_index[3:0] == 4'd15);
   assign lane_slot = lane_read_2;
+  assign lane_load = lane_slot && started;
   assign hist_slot = hist_pending && (window_index[3:0] == 4'd8);
   assign lane_written = full || (started && (word_2 < window_index[11:4]));
   assign hist_written = full || (started && (hist_address[11:4] < window_index[11:4]));
@@ -215,22 +222,26 @@ module ripple_history (
       load_3 <= 8'd0;
       hist_3 <= 1'b0;
       hist_valid_3 <= 1'b0;
+      zero_3 <= 1'b0;
       read_3 <= 1'b0;
       load_4 <= 8'd0;
       hist_4 <= 1'b0;
       hist_valid_4 <= 1'b0;
+      zero_4 <= 1'b0;
       read_4 <= 1'b0;
       load_5 <= 8'd0;
       hist_5 <= 1'b0;
       hist_valid_5 <= 1'b0;
     end else begin
-      load_3 <= (lane_slot && lane_written) ? (8'd1 << lane_2) : 8'd0;
+      load_3 <= lane_load ? (8'd1 << lane_2) : 8'd0;
       hist_3 <= hist_slot;
       hist_valid_3 <= hist_slot && hist_written;
-      read_3 <= (lane_slot && lane_written) || (hist_slot && hist_written);
+      zero_3 <= lane_load && !lane_written;
+      read_3 <= lane_load || (hist_slot && hist_written);
       load_4 <= load_3;
       hist_4 <= hist_3;
       hist_valid_4 <= hist_valid_3;
+      zero_4 <= zero_3;
       read_4 <= read_3;
       load_5 <= load_4;
       hist_5 <= hist_4;
@@ -244,7 +255,8 @@ module ripple_history (
     phase_5 <= phase_4;
   end
 
-  // Register the SRAM output beside the macro
+  // Register the SRAM output beside the macro, zeros for a lane's word
+  // not written since reset
   clock_gate u_read_gate (
     .clk         (core_clk),
     .enable      (read_4),
@@ -253,7 +265,7 @@ module ripple_history (
   );
 
   always_ff @(posedge read_clk) begin
-    read_word <= sram_data;
+    read_word <= zero_4 ? 128'd0 : sram_data;
   end
 
   // Drive the history bus to the lanes
