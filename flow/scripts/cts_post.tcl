@@ -6,10 +6,10 @@ if {[llength $forwarded_flops]} {
 }
 
 # Port budgets count from the registers' mean clock arrival, which exists
-# only now: read the SDC again with the tree marked as built, in place of
-# the pre-tree false path on the front-end codes.
+# only now: read the SDC again with the tree marked as built. In flow mode
+# the SDC sets the false path to fe_code again, so no flow stage times the
+# front-end window; sign-off and the fe skew check judge it.
 set ::clock_tree_built 1
-unset_path_exceptions -to [get_ports -quiet {fe_code[*] fe*_code[*]}]
 source $::env(FLOW_SDC)
 source $::env(FLOW_SCRIPTS)/derate.tcl
 estimate_parasitics -placement
