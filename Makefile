@@ -134,7 +134,10 @@ check-floorplan-catches:
 	! python3 scripts/check_floorplan.py lane $(LANE_RESULTS)/3_place.odb \
 	  --edit tests/cases/lane_pin_on_east_edge.tcl > $(LANE_REPORTS)/check_floorplan_bad.log
 	grep -q "FAIL  every pin on its edge" $(LANE_REPORTS)/check_floorplan_bad.log
-	@echo "check-floorplan-catches: the misplaced pin was caught"
+	! python3 scripts/check_floorplan.py lane $(LANE_RESULTS)/3_place.odb \
+	  --edit tests/cases/lane_supply_pin_on_m7.tcl > $(LANE_REPORTS)/check_floorplan_supply.log
+	grep -q "FAIL  supply pins VDD and VSS on M6" $(LANE_REPORTS)/check_floorplan_supply.log
+	@echo "check-floorplan-catches: the misplaced pin and the M7 supply pin were caught"
 
 # Lane flow through global placement, held to its constraints, macros and
 # supplies, and to the floorplan and scan targets

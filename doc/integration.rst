@@ -46,14 +46,16 @@ Outline and orientation
    * - signal routing inside the block
      - M2 to M7
    * - supply straps across the whole die
-     - M8 (east and west) and M9 (north and south), see Power
+     - M7 (north and south), the block's supply pins, see Power
 
 Place the block in R0 with its south edge against the DSP and the front
 ends. The block was built and checked in R0 only, and it must not be
 turned by 90 degrees, because the kit's fins and gates run one way.
 Keep the block's origin on your routing grid, so that its pins stay on
-your M3 to M6 tracks. Route nothing over the block, because it uses all
-the layers from M1 to M9.
+your M3 to M6 tracks. The block uses the layers from M1 to M7 for its
+signals and its grid. Route nothing of your own on M7 and below over the
+block. M8 and above are yours, and your grid feeds the block's M7 straps
+from them (see Power).
 
 Lanes and macros
 ~~~~~~~~~~~~~~~~
@@ -253,7 +255,7 @@ sampled on its rising edge.
      - inout
      -
      -
-     - M9 straps over the die
+     - M7 straps over the die
      - supply (see Power)
 
 The block has 1,181 signal pins.
@@ -749,8 +751,8 @@ Power
 -----
 
 The block has one supply, VDD and VSS at 0.7 V nominal. Its supply pins
-are the M9 straps, which run north and south over the whole core height
-(y = 0.26 to 148.78 um).
+are the M7 straps, which run north and south over the whole core height
+(y = 0.261 to 148.779 um). Nothing of the grid lies above M7.
 
 .. list-table::
    :header-rows: 1
@@ -759,39 +761,28 @@ are the M9 straps, which run north and south over the whole core height
      - Width
      - Pitch of each net
      - Position
-   * - M9, VSS
-     - 1.6 um
-     - 10.8 um
-     - 41 straps, west edges at x = 3.2 + 10.8k um
-   * - M9, VDD
-     - 1.6 um
-     - 10.8 um
-     - 41 straps, west edges at x = 5.3 + 10.8k um
-   * - M8
-     - 1.6 um
-     - 10.8 um
-     - east and west straps under M9
-   * - M7
+   * - M7, VSS
      - 0.544 um
      - 10.8 um
-     - over the lanes, down to the lanes' M6 supply pins
+     - 43 straps, west edges at x = 2.728 + 10.8k um
+   * - M7, VDD
+     - 0.544 um
+     - 10.8 um
+     - 43 straps, west edges at x = 3.368 + 10.8k um
    * - M5 and M6
      - 0.12 um and 0.288 um
      - an eighth of the lane pitch (6.21 um) and 10.8 um
      - the top's own rows, and M5 to the SRAMs' M4 supply pins
 
-Sign-off feeds the block from a bump array over the die on a 40 um pitch,
-11 columns by 4 rows centred on the die, the south-west bump at (23.56,
-14.52) um. VDD and VSS alternate in both directions, VDD at the
-south-west bump. Each bump has a 20 um square pad and feeds all the M9
-straps of its net under the pad, at points every 2 um along the strap
-(440 points on each net). Connect your grid to the M9 straps at least as
-densely, because the drop figures below hold for that feed only.
+The lanes' M6 supply pins sit under the M7 straps and are joined to them
+by V6 arrays. Sign-off feeds the block over its M7 pins. Feed every M7
+strap of the block from your M8 grid, at points along its whole length,
+because the drop figures below hold for a feed over the whole pins.
 
 The static drop budget is 3% of the supply per rail, counted from the
-bump points to the cells inside the lanes. The lane takes 0.5% and the
-top 2.5%, and the two add. A drop in your grid above the bump points
-is outside this budget.
+block's M7 pins to the cells inside the lanes. The lane takes 0.5% and
+the top 2.5%, and the two add. A drop in your grid above the block's M7
+pins is outside this budget.
 
 .. list-table::
    :header-rows: 1

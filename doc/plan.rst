@@ -1169,27 +1169,23 @@ M6 straps 0.288 um wide, each in VDD and VSS pairs on a 5.4 um pitch. The
 M6 straps cross the whole lane and are its supply pins. The lane routes
 signals on M2 to M6.
 
-The top repeats that grid in its own rows. Its M5 straps run over the
-SRAMs and connect to their M4 supply pins, which cross each macro. M7
-straps (0.544 um, 5.4 um pitch) run over the lanes and connect to their
-M6 pins, and M8 and M9 straps (1.0 um, 10.8 um pitch) carry the current
-from the bumps. The top routes signals on M2 to M7.
-
-The bumps form an array over the die on a 40 um pitch, VDD and VSS
-alternating, with 20 × 20 um pad footprints. Each bump is given to
-sign-off as feed points every 2 um on each M9 strap of its net under the
-footprint. A single point would force the whole current of a bump
-through one strap and overstate the drop.
+The top repeats the rails in its own rows. Its M5 straps (0.12 um) run
+in pairs at an eighth of the lane pitch and connect to the SRAMs' M4
+supply pins, which cross each macro. Its M6 straps (0.288 um, 10.8 um
+pitch) cover its own area and end at the lanes. M7
+straps (0.544 um, 10.8 um pitch) run north and south over the whole core
+height, over the lanes as well, and connect to the lanes' M6 pins. The
+M7 straps are the top's supply pins. The grid and the signals stay on M7
+and below, so the layers above it are left to the parent's grid.
 
 The static drops of the two levels add, and the 3% per rail is shared
-between them.
-The lane takes 0.5%. Its cells sit at most 2.7 um of M2 rail from an M5
-strap, and its current reaches its pins over short straps. The top takes
-2.5%, because it carries the current of all eight lanes and its own from
-the bumps down to the lane pins. Sign-off feeds the lane at its M6 pins
-and the top at the bump feed points. The SRAMs count 1.5 mW for each
-256x64 and 3.0 mW for the 256x128, 15 mW in all, on top of the cell power
-of the workload run.
+between them. The lane takes 0.5%. Its cells sit at most 2.7 um of M2
+rail from an M5 strap, and its current reaches its pins over short
+straps. The top takes 2.5%, because it carries the current of all eight
+lanes and its own from its M7 pins down to the lane pins. Sign-off feeds
+each level at its own supply pins, the lane at M6 and the top at M7. The
+SRAMs count 1.5 mW for each 256x64 and 3.0 mW for the 256x128, 15 mW in
+all, on top of the cell power of the workload run.
 
 Scan
 ----

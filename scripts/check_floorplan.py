@@ -125,9 +125,10 @@ def check_pins(check, level, config, layout):
     check.expect(not unplaced, f"every port placed ({len(unplaced)} not)")
     supplies = {name: pin for name, pin in layout["ports"].items() if pin and pin["sig"] in ("POWER", "GROUND")}
     ports = {name: pin for name, pin in layout["ports"].items() if pin and name not in supplies}
-    if level == "lane":
-        layers = sorted({pin["layer"] for pin in supplies.values()})
-        check.expect(len(supplies) == 2 and layers == ["M6"], f"supply pins VDD and VSS on M6 ({layers})")
+    layers = sorted({layer for pin in supplies.values() for layer in pin["layers"]})
+    supply_layer = LEVELS[level]["top_layer"]
+    check.expect(len(supplies) == 2 and layers == [supply_layer],
+                 f"supply pins VDD and VSS on {supply_layer} ({layers})")
     high = [name for name, pin in ports.items() if layer_index(pin["layer"]) > top or layer_index(pin["layer"]) < 2]
     check.expect(not high, f"every pin on M2 to {LEVELS[level]['top_layer']} ({len(high)} not: {high[:4]})")
 

@@ -65,6 +65,17 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set shape [lindex [[lindex $pins 0] getBoxes] 0]
+
+  # List the layers of every shape of every pin
+  set layers {}
+  foreach pin $pins {
+    foreach pin_box [$pin getBoxes] {
+      set layer [quote [[$pin_box getTechLayer] getName]]
+      if {$layer ni $layers} {
+        lappend layers $layer
+      }
+    }
+  }
   set target ""
   if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
     foreach pin [[$bterm getNet] getITerms] {
@@ -78,7 +89,7 @@ foreach bterm [$block getBTerms] {
       }
     }
   }
-  lappend items "[quote [$bterm getName]]: {\"layer\": [quote [[$shape getTechLayer] getName]], \"box\": [box $shape], \"io\": [quote [$bterm getIoType]], \"sig\": [quote [$bterm getSigType]], \"driver\": [quote $target]}"
+  lappend items "[quote [$bterm getName]]: {\"layer\": [quote [[$shape getTechLayer] getName]], \"layers\": \[[join $layers ", "]\], \"box\": [box $shape], \"io\": [quote [$bterm getIoType]], \"sig\": [quote [$bterm getSigType]], \"driver\": [quote $target]}"
 }
 puts $out "\"ports\": {[join $items ",\n"]},"
 

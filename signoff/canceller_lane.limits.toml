@@ -8,6 +8,7 @@ ir_drop_pct = 0.5              # the lane's share of the 3% per-rail budget
 
 [routing]
 top_layer = "M6"
+top_supply_layer = "M6"       # the layer budget holds for the supply grid and its pins too
 
 [timing]
 max_delay_ns = 1.0             # longest bound on a crossing or an asynchronous input

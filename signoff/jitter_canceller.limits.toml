@@ -8,6 +8,7 @@ ir_drop_pct = 2.5              # the top's share of the 3% per-rail budget
 
 [routing]
 top_layer = "M7"
+top_supply_layer = "M7"       # the layer budget holds for the supply grid and its pins too
 
 [power]
 macro_mw.fakeram_256x64 = 1.5

@@ -47,6 +47,7 @@ export FOOTPRINT_TCL = flow/jitter_canceller/floorplan.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan_post.tcl
 export PDN_TCL = flow/jitter_canceller/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_pdn_post.tcl
 export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/top_tapcell_post.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08

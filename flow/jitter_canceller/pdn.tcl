@@ -18,8 +18,10 @@ set core_x [[$block getCoreArea] xMin]
 set lane_pitch [expr {[lindex $lanes 1 0] - [lindex $lanes 0 0]}]
 set trunk_east [expr {[lindex $lanes 4 0] - $core_x}]
 
-# Rails and straps, M5 and M6 ending at the lanes and M7 to M9 crossing them
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+# Rails and straps, M5 and M6 ending at the lanes and M7 crossing them
+# The grid and its pins stop at M7, the top's layer budget, which leaves
+# M8 and above to the parent's own grid.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
@@ -36,18 +38,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$m5
   -offset [expr {$m5_offset / 1000.0}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.5 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.5 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Space the via cuts for the deck
-# pdngen's default arrays put V6 cuts 34 nm apart (45 nm needed) and
-# V8 cuts too close for the GDS check.
+# Space the V6 cuts for the deck
+# pdngen's default arrays put them 34 nm apart (45 nm needed).
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Lanes: their M6 supply pins joined from the M7 straps
 define_pdn_grid -name lanes -macro -cells canceller_lane -voltage_domains CORE
