@@ -33,6 +33,23 @@ for {set lane 0} {$lane < 8} {incr lane} {
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Let each lane_clk's high time stray from half a period
+# pi_fclkN rises from the falling edge and the code leaves on the rising
+# edge, so a high time off by up to lane_clk_high_tolerance (ps) moves the
+# clock against the code in the front-end window. It is added to the
+# uncertainty of those paths alone, rather than given as a falling-edge
+# source latency range, because path pessimism removal hands back part of
+# such a range.
+set lane_clk_high_tolerance 2.0
+if {$scan_mode eq "func"} {
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set_clock_uncertainty -setup [expr {30 + $lane_clk_high_tolerance}] \
+      -from [get_clocks lane_clk$lane] -to [get_clocks pi_fclk$lane]
+    set_clock_uncertainty -hold [expr {8 + $lane_clk_high_tolerance}] \
+      -from [get_clocks lane_clk$lane] -to [get_clocks pi_fclk$lane]
+  }
+}
+
 # Mode
 if {$scan_mode eq "func"} {
   # Hold scan shift off in functional mode

@@ -35,6 +35,10 @@ run_check fe_skew {
   set window 40.0
   open_summary $check [setting CHECK_LEVEL top]_[setting CHECK_CORNER ss]
   lassign [load_timing $check func] level corner design
+  if {![info exists ::lane_clk_high_tolerance]} {
+    fail $check "no lane_clk_high_tolerance in the func constraints"
+  }
+  set tolerance $::lane_clk_high_tolerance
 
   set indices {""}
   if {$level eq "top"} {
@@ -51,7 +55,8 @@ run_check fe_skew {
 
   puts "$check: d_clock = lane_clk fall to pi_fclk rise at its pin (propagated generated clock)"
   puts "$check: d_code = lane_clk rise to each fe_code rise and fall at its pin"
-  puts "$check: low = early d_clock - late d_code, high = late d_clock - early d_code, with the"
+  puts "$check: low = early d_clock - late d_code - t, high = late d_clock - early d_code + t, with the"
+  puts "$check: SDC's lane_clk high-time tolerance t = $tolerance ps and the"
   puts "$check: SDC's 5% derates; with credit for the clock path that code and clock share,"
   puts "$check: both must lie within +-$window ps (the figures without credit are printed too)"
 
@@ -120,7 +125,7 @@ run_check fe_skew {
           lassign $found time route
           set delay [expr {$time - $launch}]
           if {$side eq "max"} {
-            set figure [expr {$clock_delay(min) - $delay}]
+            set figure [expr {$clock_delay(min) - $tolerance - $delay}]
             set credit [common_credit $check $lane_clock $route $toggle_path(min)]
             if {$low eq "" || $figure < [lindex $low 0]} {
               set low [list $figure "$port $transition"]
@@ -129,7 +134,7 @@ run_check fe_skew {
               set low_credited [expr {$figure + $credit}]
             }
           } else {
-            set figure [expr {$clock_delay(max) - $delay}]
+            set figure [expr {$clock_delay(max) + $tolerance - $delay}]
             set credit [common_credit $check $lane_clock $route $toggle_path(max)]
             if {$high eq "" || $figure > [lindex $high 0]} {
               set high [list $figure "$port $transition"]

@@ -156,6 +156,11 @@ proc load_timing {check mode} {
   set ::clock_tree_built 1
   source $sdc
   set_propagated_clock [all_clocks]
+
+  # Keep the SDC's lane_clk high-time tolerance for the window check
+  if {[info exists lane_clk_high_tolerance]} {
+    set ::lane_clk_high_tolerance $lane_clk_high_tolerance
+  }
   progress $check "constraints read"
   return [list $level $corner $design]
 }
