@@ -414,7 +414,9 @@ Clocks and modes
 
 The source clocks are asynchronous to each other. The latency and reset
 figures of the Jitter canceller specification allow ±200 ppm on each.
-pi_fclkN has the frequency of lane_clkN and rises at its falling edge. In
+pi_fclkN has the frequency of lane_clkN and rises at its falling edge,
+so lane_clkN must have a high time of 500 ± 2 ps at its pin (a duty
+cycle of 50 ± 0.2%), which Front-end window derives. In
 the SDC it is a generated clock on its pin with edges 2, 3 and 4 of
 lane_clkN. In functional mode each of those edges is also shifted by half
 a period, which Front-end window explains.

@@ -147,7 +147,8 @@ Front-end output
 ``feN_code`` changes on the lane_clkN rising edge. ``pi_fclkN`` has the
 frequency of lane_clkN and rises at the lane_clkN falling edge, so every
 code bit changes 500 ps ahead of the pi_fclkN rising edge at which the
-front end samples it. While ``lane_rst_nN`` is low (after its
+front end samples it. That lead is lane_clkN's high time, which must be
+500 ± 2 ps at the block's pin. While ``lane_rst_nN`` is low (after its
 synchronizer), ``feN_code`` is 0 and ``pi_fclkN`` is low.
 
 Code FIFO and slips

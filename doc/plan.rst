@@ -784,7 +784,11 @@ includes the falling-edge toggle and the duty-cycle distortion of the
 tree, which a check against the lane_clk falling edge would miss (Design
 review, R1). The output budget holds every bit to 500 ± 40 ps ahead of
 that edge at SS and at FF. A script of the project reports the
-code-to-clock skew of each lane at SS and FF.
+code-to-clock skew of each lane at SS and FF. lane_clkN's high time
+enters the lead one for one, so the func SDC allows it 500 ± 2 ps at the
+pin (lane_clk_high_tolerance, added to the setup and hold uncertainty
+from lane_clkN to pi_fclkN), and the skew script widens its figures by
+the same 2 ps.
 
 Floorplan
 ---------
