@@ -7,12 +7,12 @@ canceller_lane,core_area_um2,4692.19
 canceller_lane,die_area_um2,4828.9
 canceller_lane,excepted_endpoints,176
 canceller_lane,exceptions,10
-canceller_lane,hold_slack_ns,0.004106
+canceller_lane,hold_slack_ns,0.002106
 canceller_lane,max_delays_ns,1.9
 canceller_lane,multicycles,-1
 canceller_lane,period_ns,1
-canceller_lane,power_mw,8.00673
-canceller_lane,setup_slack_ns,0.003237
+canceller_lane,power_mw,8.0069
+canceller_lane,setup_slack_ns,0.001237
 canceller_lane,synth_cells,18937
 canceller_lane,timed_endpoints,7596
 canceller_lane,wire_length_um,102791
