@@ -171,14 +171,16 @@ Architecture
      - With 1% of the static drop for the lane and 2% for the top, a top
        at about 1.7 W/mm² fed at single bump points read about 2.9%, while
        a lane used about 0.2%.
-     - 0.5% for the lane and 2.5% for the top. Each bump is given as feed
-       points over its pad footprint on the M9 straps.
+     - 0.5% for the lane and 2.5% for the top, each fed over its own
+       supply pins (lane M6, top M7).
      - signoff ir at both levels. The lane read 0.647% in lane-signoff-2,
        over its 0.5%, in the east 5 um that the stock grid left without
        an M5 strap; its own grid centres the straps (lane-signoff-3) and
        read 0.42% in lane-signoff-7. The top read 2.86% with VSS open in
        two channel pin rows (top-signoff-1); with an M5 supply pair in
-       every channel it reads 1.95% VDD and 1.72% VSS (top-signoff-2).
+       every channel it read 1.95% VDD and 1.72% VSS (top-signoff-2).
+       With its grid held to M7 and fed over its M7 pins it reads 0.74%
+       VDD and 0.75% VSS (make-signoff-5).
    * - R10
      - low
      - The lane's north edge carries about 470 pins on about 43 um, which

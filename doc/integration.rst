@@ -17,14 +17,16 @@ block, connects it and signs off around it. What the ports do and the
 register map are given in the Interface specification, and the design
 in the Jitter canceller specification. Both are cited below by section.
 
-The lane partition is signed off (make-signoff-4, one ``make signoff``
-from a fresh clone of commit a6efb6a, with the same layout and views as
-lane-signoff-12). The top is not. Its delivered database is the top of
-that build after its ECO (flow variant eco1), and its sign-off run in
-that build ended in SIGNOFF OPEN: timing at every corner and mode, the
-front-end window, slew, LVS, DRC and IR drop pass, and what is open is
-the die-area goal and two rows where the sign-off tool misreads the
-abutting pins (see Open items). Figures of the top below name their runs.
+The lane partition is signed off (make-signoff-5, a full build of
+commit 0855894 from an empty build folder, whose lane has the cell
+count, area and wire length of release 1.1). The top is not. Its
+delivered database is the top of that build after its ECO (flow variant
+eco1), and its sign-off
+run in that build ended in SIGNOFF OPEN: timing at every corner and
+mode, the front-end window, slew, LVS, DRC and IR drop pass, and what
+is open is the die-area goal and two rows where the sign-off tool
+misreads the abutting pins (see Open items). Figures of the top below
+name their runs.
 
 Placing the block
 -----------------
@@ -494,20 +496,20 @@ column.
      - Run
    * - core_clk insertion delay, pin to registers, top and lanes
      - 600 ps
-     - 487.3 ps at SS, 305.1 ps at FF
-     - make-signoff-4
+     - 480.2 ps at SS, 295.2 ps at FF
+     - make-signoff-5
    * - core_clk skew, top and lanes
      - 100 ps
-     - 55.5 ps at SS, 42.6 ps at FF
-     - make-signoff-4
+     - 55.3 ps at SS, 37.8 ps at FF
+     - make-signoff-5
    * - lane_clk skew in a lane
      - 80 ps
      - 61.6 ps at SS
-     - lane-signoff-12, make-signoff-4
+     - make-signoff-5
    * - clock slew at TT
      - 60 ps
-     - 31.1 ps
-     - make-signoff-4
+     - 30.9 ps
+     - make-signoff-5
 
 Port budgets
 ~~~~~~~~~~~~
@@ -562,8 +564,8 @@ Front-end window
 
 Each feN_code bit changes on a lane_clkN rising edge, and pi_fclkN rises
 at the lane_clkN falling edge, so the code leads the pi_fclkN rising
-edge, at which the front end samples it, by half a period. At the
-block's pins each code bit changes 500 ps ± 40 ps ahead of its
+edge, at which the front end samples it, by the high time of lane_clkN.
+At the block's pins each code bit changes 500 ps ± 40 ps ahead of its
 lane's pi_fclkN rising edge, at SS and at FF. Code and clock leave the
 lane through the same kinds of cells, an XOR2 and a BUFx4 each, from
 flip-flops on one clock leaf, so that they track each other over the
@@ -576,6 +578,12 @@ ports and gives them an output delay of -40 ps (max) and +40 ps (min).
 Setup then checks that no bit is more than 40 ps late against the clock,
 and hold that none is more than 40 ps early, less the uncertainty.
 
+lane_clkN's high time moves pi_fclkN against the code one for one. The
+SDC allows it 500 ± 2 ps at the pin: ``lane_clk_high_tolerance`` (2 ps)
+is added to the setup and hold uncertainty from each lane_clkN to its
+pi_fclkN, and ``make check-fe-skew`` widens its figures by 2 ps each
+way. Every figure below includes it.
+
 .. list-table::
    :header-rows: 1
 
@@ -583,33 +591,48 @@ and hold that none is more than 40 ps early, less the uncertainty.
      - SS
      - FF
      - Run
-   * - lane alone, sign-off, setup and hold slack (of the window at SS,
-       of the whole lane at FF)
-     - +3.24 ps, +4.11 ps
-     - +5.46 ps, +8.04 ps
-     - lane-signoff-12
+   * - lane alone, setup and hold slack of the window (sign-off; the FF
+       hold from a timing run on the lane's netlist and SPEF)
+     - +1.24 ps, +2.11 ps
+     - +3.46 ps, +15.03 ps
+     - make-signoff-5
    * - lane alone, code-to-clock skew with common-path credit
-     - -6.4 to +27.6 ps
-     - -4.5 to +14.9 ps
-     - lane-fe-1
-   * - through the lane's Liberty view, setup and hold slack (estimate)
-     - +10.4 ps, +3.0 ps
-     - +9.5 ps, +17.3 ps
-     - lane-fe-1
-   * - top, through the lane's view, setup and hold slack
-     - +10.4 ps, +3.0 ps
-     - +9.5 ps, hold passes (+5.2 ps is the worst hold at FF)
-     - make-signoff-4
+     - -8.4 to +29.6 ps
+     - -6.5 to +16.9 ps
+     - make-signoff-5
+   * - top, through the lane's view, setup and hold slack of the window
+     - +8.42 ps, +1.00 ps
+     - +7.49 ps, +15.26 ps
+     - make-signoff-5
+   * - top, flat, setup and hold slack (the window at SS)
+     - +1.7 ps, +2.5 ps
+     - +3.6 ps, hold passes (+2.5 ps is the worst hold at FF)
+     - make-signoff-5
    * - top, flat, every lane's skew with common-path credit
-     - -6.0 to +27.2 ps
-     - -4.4 to +14.5 ps
-     - make-signoff-4
+     - -8.0 to +29.2 ps
+     - -6.4 to +16.5 ps
+     - make-signoff-5
 
-The top's sign-off run with the current lane passes the window at every
-lane (make-signoff-4), though the top as a whole is not signed off. Through a Liberty view the clock
-path that code and pi_fclkN share inside the lane gets no common-path
-credit, which costs a few picoseconds of the window (Design review, row
-R16).
+Add the 2 ps back to read how far the high time may stray. The window
+leaves it 3.0 ps longer and 3.2 ps shorter than 500 ps at SS (the top's
+hold through the lane's view, and the lane's own setup), and 17.0 ps
+longer and 5.5 ps shorter at FF (the lane's own hold and setup; the
+flat check reports only its worst hold at FF, which is on another path).
+The requirement of ±2 ps keeps 1.0 ps of that. It is tighter than a
+divided recovered clock can be expected to hold. In this kit at SS, one
+buffer stage already moves the falling edge against the rising one by
+about 1.5 to 1.7 ps (the lane's BUFx10 clock leaf and the SDC's BUFx2
+input driver, mean of the early and late delays in a timing run of the
+window on the lane's netlist and SPEF of make-signoff-5), so a clock that
+passes two buffers after its divider can be off by more than 2 ps.
+Correct the duty cycle of each lane_clkN close to the block's pin, and
+time the high time at the pin in your own sign-off.
+
+The top's sign-off run passes the window at every lane
+(make-signoff-5), though the top as a whole is not signed off. Through a
+Liberty view the clock path that code and pi_fclkN share inside the
+lane gets no common-path credit, which costs a few picoseconds of the
+window (Design review, row R16).
 
 Checking the window at the receiver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -719,20 +742,20 @@ chains straight to its pins, and no chain crosses a level.
    * - 40 to 43
      - top
      - core_clk
-     - 926, 927, 927, 927
-     - make-signoff-4
+     - 927, 927, 927, 928
+     - make-signoff-5
    * - 44
      - top
      - rs_clk
      - 138
-     - make-signoff-4
+     - make-signoff-5
    * - 45
      - top
      - ring_clk
      - 56
-     - make-signoff-4
+     - make-signoff-5
 
-The longest chain takes 927 shift cycles to load, 9.27 us at 100 MHz. Run
+The longest chain takes 928 shift cycles to load, 9.28 us at 100 MHz. Run
 core_clk, rs_clk, ring_clk and all lane_clkN during shift, because each
 chain shifts on its clock. A chain inverts its data once for each
 flip-flop whose cell has only an inverted output. The chain order, from
@@ -796,19 +819,19 @@ pins is outside this budget.
    * - lane static IR drop
      - 0.5%
      - 0.45% (3.15 mV)
-     - lane-signoff-12
-   * - top static IR drop
+     - make-signoff-5
+   * - top static IR drop, fed over the 43 M7 pins of each net
      - 2.5%
-     - 1.63% on the worse rail
-     - make-signoff-4
+     - 0.75% (5.22 mV) on the worse rail
+     - make-signoff-5
    * - lane power at the workload, TT
      -
      - 8.01 mW
-     - lane-signoff-12
+     - make-signoff-5
    * - block power at the workload, TT
      -
      - 112.7 mW
-     - make-signoff-4
+     - make-signoff-5
 
 The block's figure counts the SRAMs at 1.5 mW for each 256x64 and 3.0 mW
 for the 256x128, on top of the cell power of the workload run.
@@ -878,8 +901,9 @@ Open items
 The top's open items are listed with their figures in the project's
 pending list. The one that you will see at your level is the die area
 (66,639 um² against a goal of 59,600 um²), and with it the top's
-utilization (37.0% against 52%, make-signoff-4). The sign-off tool reads the
+utilization (37.1% against 52%, make-signoff-5). The sign-off tool reads the
 1,048 abutting pin pairs on the south edge as unrouted and the 1,040
 ports there as unbuffered; the buffers sit inside the lanes at those
-pins. The views of release 1.1 come from the top of make-signoff-4 (handoff-5), which
-is not signed off for these reasons (see the Release 1.1 notes).
+pins. The views of release 1.2 come from the top of make-signoff-5
+(handoff-6), which is not signed off for these reasons (see the Release
+1.2 notes).

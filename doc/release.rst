@@ -1,27 +1,36 @@
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 of the jitter canceller is the design of the clean build
-make-signoff-4: one ``make signoff`` from a fresh clone of commit
-a6efb6a, with build/ empty, that built both levels, signed them off and
-ran the project's own checks in 13,589 s. The lane partition is signed
-off. The top is not: its sign-off run ends in SIGNOFF OPEN (25 passed),
-with open only the die area against its goal and two rows that the
-sign-off tool misreads at the abutting pins.
+Release 1.2 of the jitter canceller is the design of the build
+make-signoff-5: commit 0855894 built from an empty build folder, both
+levels signed off and the project's own checks run. The lane partition
+is signed off. The top is not: its sign-off run ends in SIGNOFF OPEN
+(26 passed), with open only the die area against its goal and two rows
+that the sign-off tool misreads at the abutting pins.
 
-Changes since release 1.0
+Changes since release 1.1
 -------------------------
 
-Release 1.0 was the build make-signoff-3 of commit 07817a3, with the
-design sources of commit 4a9f5e9. Release 1.1 changes one thing in the
-design. The register file registers the bank answer, so a tap access
-answers one core_clk cycle after its bank's done pulse (Design review,
-row R26). The top's routed base now meets setup and hold before its
-ECO, which keeps the route, where release 1.0's base missed setup by
-14.8 ps and its ECO resized two cells and added 15 hold buffers. The
-lane is the same, byte for byte, in its database and views. Hold at FF
-at the top reads +5.2 ps, against +9.2 ps in release 1.0, whose ECO had
-repaired hold to a 10 ps margin.
+Release 1.1 was the build make-signoff-4 of commit a6efb6a. Release 1.2
+changes these things:
+
+- The history sends every lane a load in every frame, and a word not
+  written since the core reset goes out as zeros. A sample from before
+  the core reset therefore has sign 0 (Interface specification, Lane
+  function and History bus). In release 1.1 a lane whose DELAY was
+  raised soon after a core reset adapted with the signs of words it had
+  loaded at the old D.
+- The top's grid and supply pins stop at M7, the top's layer budget. Its
+  supply pins are the 43 M7 straps of each net (Integration guide,
+  Power), where release 1.1 had M8 and M9 straps and M9 pins.
+- lane_clkN must have a high time of 500 ± 2 ps at its pin (Interface
+  specification, Front-end output). The func SDC of both levels, and
+  with it the hand-off SDC, adds the 2 ps to the setup and hold
+  uncertainty from each lane_clkN to its pi_fclkN, and the window
+  figures include it.
+
+The lane's recorded cell count, area and wire length equal release
+1.1's, and its slacks are the same but for the 2 ps of the window. The top was laid out again and its ECO kept the routed base.
 
 Verdicts
 --------
@@ -33,24 +42,26 @@ Verdicts
      - Sign-off run (--record)
      - Release run (--release)
    * - canceller_lane
-     - SIGNOFF PASS, 26 passed (make-signoff-4)
-     - SIGNOFF PASS, 27 passed (lane-release-4)
+     - SIGNOFF PASS, 27 passed (make-signoff-5)
+     - SIGNOFF PASS, 28 passed (lane-release-5)
    * - jitter_canceller
-     - SIGNOFF OPEN, 25 passed (make-signoff-4)
-     - SIGNOFF FAIL, 26 passed; failed parasitics, electrical
-       (port_buffers) and goals, the open rows (top-release-4)
+     - SIGNOFF OPEN, 26 passed (make-signoff-5)
+     - SIGNOFF FAIL, 27 passed; failed parasitics, electrical
+       (port_buffers) and goals, the open rows (top-release-5)
 
 The top's delivered database is its flow variant eco1, which in
-make-signoff-4 is the routed base as it was, since the ECO found nothing
-to repair; runs/closure_6.rst records the run.
+make-signoff-5 is the routed base as it was, since the ECO found nothing
+to repair; runs/closure_7.rst records the run.
 
 Views
 -----
 
-``make handoff`` built the views in the clone of make-signoff-4 from the
-flow variant eco1 of each level and the lane's views (handoff-5). Each level's manifest (build/handoff/LEVEL/manifest.txt)
-lists every file with its size and sha256, the commit and the databases
-they came from. The views stay under build/ and are not committed.
+``make handoff`` built the views from the flow variant eco1 of each
+level and the lane's views of make-signoff-5 (handoff-6), on commit
+f45d22e with the tree clean. Each level's manifest
+(build/handoff/LEVEL/manifest.txt) lists every file with its size and
+sha256, the commit and the databases they came from. The views stay
+under build/ and are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -82,10 +93,13 @@ they came from. The views stay under build/ and are not committed.
 The top's manifest also lists the lane's LEF and three Liberty views,
 over which its timing models were written. The read-back of the top's
 views (``make handoff-readback``) passed in all 12 cases (OpenROAD and
-OpenSTA, both modes, three corners): 25,904 instances each with a
+OpenSTA, both modes, three corners): 26,018 instances each with a
 Liberty cell, every SDC object found, no unconstrained endpoint in func
 and, in shift, none once the 45 clock gates' SE is held at 0 (4,670
-before), and its catches rejected all four bad inputs (handoff-5).
+before). Setup WNS read +8.4, +7.6 and +7.5 ps and hold WNS +1.0, +10.0
+and +2.5 ps in func at SS, TT and FF. Its catches rejected the unknown
+port, the unconstrained endpoints in both modes, the unknown cell and
+the cut scan input (handoff-6).
 
 Open items
 ----------
@@ -102,7 +116,7 @@ Open items
        about 700 east-west nets over the tap SRAMs of lanes 5 and 6
        (runs/top_outline_1.rst).
    * - top utilization (own check)
-     - 37.0% against 52% (make-signoff-4)
+     - 37.1% against 52% (make-signoff-5)
      - The cells and SRAMs outside the lanes are as planned, on the
        larger die.
    * - parasitics at the abutting pins ('tool:')

@@ -1055,3 +1055,80 @@ area without fill, taps or macros.
      -
      -
      - closure_6.rst
+   * - bench-fix-1
+     - jitter_canceller
+     - signoff --only lock,design,bench on the history change (every lane loaded each frame, zeros for a word not written since the core reset), before the new bench run: 24 of 24 items, 57 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure_7.rst
+   * - top-trial-m7
+     - jitter_canceller
+     - synthesis to placement in a scratch folder over the lane's placed abstract, to try the grid held to M7: pdngen also gave the supply pins 599 shapes per net on M1, M2 and M6 at the die edges (check_floorplan FAIL), removed by top_pdn_post.tcl (check passes, 43 M7 shapes per net); OpenROAD's own drop estimate read NaN power and was dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure_7.rst
+   * - ci-9
+     - both
+     - .ci/run on a fresh clone of 0855894 under env -i with an empty HOME: passed in 886 s; the new supply-pin catch fails as it must
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure_7.rst
+   * - make-signoff-5
+     - both
+     - make lane-gds (4,713 s) then the two later phases of make signoff on 0855894 (7,790 s): lane SIGNOFF PASS (27 passed, window 2 ps lower with the lane_clk high-time tolerance); top grid and supply pins at M7, routed base with no violation (+101.0 ps setup, +2.5 ps hold in the ECO's view), ECO kept the route; top SIGNOFF OPEN (26 passed; the 'tool:' rows and the die-area goal); IR 0.75% fed over the M7 pins; own checks pass but top utilization 37.1%; scan 46 of 46, reset 18 of 18; 12,567 s in all
+     - +1.24 (lane, fe_code); top +7.5 (FF)
+     - 0
+     - lane +2.11 (fe_code, SS); top +1.0 (SS)
+     - 0
+     - 0
+     - 26,001 placed
+     - 3,454
+     - closure_7.rst
+   * - lane-release-5
+     - canceller_lane
+     - signoff run --release on the lane of make-signoff-5: SIGNOFF PASS (28 passed), 1,719 s
+     - +1.24 (fe_code)
+     - 0
+     - +2.11 (fe_code, SS)
+     -
+     - 0
+     - 18,937 (synthesis)
+     - 2,772
+     - closure_7.rst
+   * - handoff-6
+     - both
+     - make handoff on both levels of make-signoff-5 (eco1 of each, commit f45d22e, clean tree), read back in OpenROAD and OpenSTA: 12 of 12 cases pass, catches reject every bad input; the hand-off SDC carries the lane_clk to pi_fclk uncertainty
+     - +8.4 (func, SS)
+     - 0
+     - +1.0 (func, SS)
+     -
+     -
+     -
+     -
+     - closure_7.rst
+   * - top-release-5
+     - jitter_canceller
+     - signoff run --release on the top of make-signoff-5 (-j 8): SIGNOFF FAIL, 27 passed; failed parasitics, electrical and goals, the rows that make-signoff-5 left open; record 19 of 19; 2,055 s
+     - +8.4 (fe_code, SS)
+     - 0
+     - +1.0 (fe_code, SS)
+     - 0
+     - 0
+     - 26,001 placed
+     - 3,454
+     - closure_7.rst

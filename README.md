@@ -10,7 +10,7 @@ the top `jitter_canceller`, which holds the ripple receiver and FIFO, the
 delay line, the ripple history SRAM, eight tap-bank SRAMs with their
 controllers and the register ring node.
 
-![Top of the clean build, routed (make-signoff-4, flow variant eco1, which kept the base route): eight abutting lanes on the south edge with the trunk channel between lanes 3 and 4, tap SRAMs above them, the 256x128 history SRAM in the east column, the top's logic in the strip and column](runs/jitter_canceller_6_final.png)
+![Top of the build, routed (make-signoff-5, flow variant eco1, which kept the base route): eight abutting lanes on the south edge with the trunk channel between lanes 3 and 4, tap SRAMs above them, the 256x128 history SRAM in the east column, the top's logic in the strip and column](runs/jitter_canceller_6_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the guide for integrating
@@ -19,76 +19,88 @@ review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.1 ([doc/release.rst](doc/release.rst)) is the design of the
-clean build below, with its hand-off views. Figures come from that build;
+Release 1.2 ([doc/release.rst](doc/release.rst)) is the design of the
+build below, with its hand-off views. Figures come from that build;
 each names the run that made it (see [runs/](runs/README.rst); this
-round's record is runs/closure_6.rst).
+round's record is runs/closure_7.rst).
 
-One `make signoff` on a fresh clone of commit a6efb6a, with build/
-empty (make-signoff-4), built and signed off both levels in 13,589 s
-(3 h 46 min): the lane and its views in 4,699 s, the top to GDS
-11,491 s after the start.
+make-signoff-5 built and signed off both levels of commit 0855894 from
+an empty build folder, in the working checkout: `make lane-gds` took
+4,713 s, and the two later phases of `make signoff` (the lane's
+sign-off beside the top to GDS, then the top's sign-off beside the own
+checks) took 7,790 s more: 12,567 s (3 h 29 min) from the start, with
+a 64 s pause between the two. It was not one uninterrupted `make
+signoff` from a fresh clone, as make-signoff-4 was (13,589 s).
 
-The lane is signed off: its sign-off run ends in `SIGNOFF PASS` (26
-passed), and `signoff run --release` on it in `SIGNOFF PASS` (27
-passed, lane-release-4). The lane is 49.680 x 97.200 um (4,829 um2,
-within its 4,990 um2 goal).
+The lane is signed off: its sign-off run ends in `SIGNOFF PASS` (27
+passed), and `signoff run --release` on it in `SIGNOFF PASS` (28
+passed, lane-release-5). Its recorded cell count, area and wire length
+equal release 1.1's, and its window slacks are 2.0 ps lower, the
+tolerance below.
+The lane is 49.680 x 97.200 um (4,829 um2, within its 4,990 um2 goal).
 
-The top is not signed off. Its sign-off run ends in `SIGNOFF OPEN` (25
+The top is not signed off. Its sign-off run ends in `SIGNOFF OPEN` (26
 passed): setup, hold and slew pass at every corner and mode, DRC, LVS
 and IR drop pass, and what is open is only what signoff/pending lists,
 the two 'tool:' rows and the die-area goal. Its routed base met setup,
-hold, slew and capacitance before the ECO (+56.2 ps setup, +5.2 ps hold
-on its extraction), so the ECO kept the route. `signoff run --release`
-on the top (top-release-4) ends in `SIGNOFF FAIL` on exactly those open
-rows, since the release bars allow none. The project's own checks in
-the same build pass but the top's utilization. The hand-off views of
-both levels come from this build (handoff-5).
+hold, slew and capacitance before the ECO (+101.0 ps setup, +2.5 ps
+hold on its extraction, the ECO's view without the front-end window),
+so the ECO kept the route. `signoff run --release` on the top
+(top-release-5) ends in `SIGNOFF FAIL` on exactly those open rows, since
+the release bars allow none. The project's own checks in the same build
+pass but the top's utilization. The hand-off views of both levels come
+from this build (handoff-6).
+
+The top's grid and supply pins stop at M7, the top's layer budget, and
+the drop analysis feeds it at those pins. The func SDC of both levels
+allows lane_clkN a high time of 500 ± 2 ps at the pin, which the
+integration guide derives; every window figure below includes it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Codes per lane per cycle | 100% | 100% | make-signoff-4 (lane and top, bench workload) |
-| Ripple latency, pins to code | at most 24 cycles | 16.48 cycles | make-signoff-4 (lane and top, bench workload) |
-| Swap pause | at most 10 cycles | 6 cycles | make-signoff-4 (lane and top, bench workload) |
-| Coverage, lines and branches | 90% | lane 100% and 100%, top 99.5% and 99.3% | make-signoff-4 |
-| Mutants caught | 85% all, 70% control | lane 30 of 30 (a 31st, mutant 7, proved equivalent by signoff 1.6d) and 18 of 20 (survivors 95 and 99), top 27 of 30 and 20 of 20 (survivors 17, 29 and 30), each survivor worked through in runs/bench_mutants_3.rst | make-signoff-4 |
+| Codes per lane per cycle | 100% | 100% | make-signoff-5 (lane and top, bench workload) |
+| Ripple latency, pins to code | at most 24 cycles | 16.48 cycles | make-signoff-5 (lane and top, bench workload) |
+| Swap pause | at most 10 cycles | 6 cycles | make-signoff-5 (lane and top, bench workload) |
+| Coverage, lines and branches | 90% | lane 100% and 100%, top 99.5% and 99.3% | make-signoff-5 |
+| Mutants caught | 85% all, 70% control | lane 30 of 30 (a 31st, mutant 7, proved equivalent by signoff 1.6d) and 18 of 20 (survivors 95 and 99), top 27 of 30 and 20 of 20 (survivors 17, 29 and 30; runs/bench_mutants_3.rst works through 17 and 29, runs/closure_7.rst 30 under the new history loads) | make-signoff-5 |
 | Register file busy hold and tap answer | proved | proved to any depth; fails on the register file without the busy match, with the bank select unmasked, and with the answer taken a cycle early | formal-busy (CI) |
-| Lane setup and hold slack, SS and FF, both modes | 0 | +3.24 ps setup, +4.11 ps hold (fe_code window, SS); +5.46 ps setup and +8.04 ps hold at FF | make-signoff-4 (lane) |
-| fe_code against pi_fclk | 500 ± 40 ps | every lane at the top -6.0 to +27.2 ps at SS, -4.4 to +14.5 ps at FF, common-path credit, no clock uncertainty; through the lane's view at the top +10.4 ps setup and +3.0 ps hold at SS | make-signoff-4 |
-| Lane static IR drop | 0.5% per rail | 0.45% (3.15 mV) | make-signoff-4 (lane) |
-| Lane clock skew, port skew | 80 ps lane_clk, 50 ps | 61.6 ps, 48.1 ps (SS) | make-signoff-4 (lane) |
-| Lane power at the workload | | 8.01 mW (TT) | make-signoff-4 (lane) |
-| Lane DRC, LVS, routing | clean | clean | make-signoff-4 (lane) |
-| Utilization | lane 58%, top 52% | lane 59.6%; top 37.0% after the tree, a miss by 15.0 points | make-signoff-4 |
-| SLVT share | at most 25% | lane 0.2%, top 0% | make-signoff-4 |
-| Top core_clk skew and insertion, top and lanes, routed | 100 ps, 600 ps | 55.5 ps and 487.3 ps at SS, 42.6 ps and 305.1 ps at FF; lane_clk 61.6 ps (SS) | make-signoff-4 |
-| Top clock slew at TT | 60 ps | 31.1 ps | make-signoff-4 |
-| Top global route | no overflow | 0; no setup violation at a 40 ps margin after its repair | make-signoff-4 |
-| Top detailed route | clean | 0 violations on the base, which the ECO kept | make-signoff-4 |
-| Top setup and hold slack, Liberty lanes | 0 | setup +10.4 ps (SS), +9.6 ps (TT), +9.5 ps (FF); hold +3.0 ps (SS), +9.6 ps (TT), +5.2 ps (FF); shift passes; worst setup away from the fe_code window +56.2 ps (SS) | make-signoff-4 |
-| Top slew, lane pins | 120 ps (the lanes' views) | no pin over; worst 109.2 ps (SS) | make-signoff-4 |
-| Top flat timing, lanes' netlists and SPEF | 0 | func setup +3.7 ps and hold +4.5 ps (SS), +5.6 ps and +5.2 ps (FF); shift passes at SS and FF | make-signoff-4 |
-| Top static IR drop | 2.5% | 1.63% (worst rail) | make-signoff-4 |
-| Top DRC, LVS | clean | clean | make-signoff-4 |
-| Top power at the workload | | 112.7 mW (TT) | make-signoff-4 |
-| Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46 (18,445 scan flops); control outputs known: lane 8 of 8, top 18 of 18 | make-signoff-4 |
-| Top die area | at most 59,600 um2 (goal) | 66,639 um2, a miss (every smaller outline overflowed, runs/top_outline_1.rst) | make-signoff-4 |
-| Full build, `make signoff` | 6 h of wall time | 3 h 46 min (13,589 s), one run from a fresh clone | make-signoff-4 |
-| CI on a fresh clone | 180 min | 14 min 6 s (commit 814a138) | ci-8 |
+| Lane setup and hold slack, SS and FF, both modes | 0 | +1.24 ps setup, +2.11 ps hold (fe_code window, SS); +3.46 ps setup (window) and +8.04 ps hold at FF | make-signoff-5 (lane) |
+| fe_code against pi_fclk, lane_clk high time 500 ± 2 ps | 500 ± 40 ps | every lane at the top -8.0 to +29.2 ps at SS, -6.4 to +16.5 ps at FF, common-path credit, no clock uncertainty; through the lane's view at the top +8.4 ps setup and +1.0 ps hold at SS | make-signoff-5 |
+| Lane static IR drop | 0.5% per rail | 0.45% (3.15 mV), fed at its M6 pins | make-signoff-5 (lane) |
+| Lane clock skew, port skew | 80 ps lane_clk, 50 ps | 61.6 ps, 48.1 ps (SS) | make-signoff-5 (lane) |
+| Lane power at the workload | | 8.01 mW (TT) | make-signoff-5 (lane) |
+| Lane DRC, LVS, routing | clean | clean | make-signoff-5 (lane) |
+| Layers, signals and supply | lane M6, top M7 | lane M6; top M7, grid and supply pins included | make-signoff-5 |
+| Utilization | lane 58%, top 52% | lane 59.6%; top 37.1% after the tree, a miss by 14.9 points | make-signoff-5 |
+| SLVT share | at most 25% | lane 0.2%, top 0% | make-signoff-5 |
+| Top core_clk skew and insertion, top and lanes, routed | 100 ps, 600 ps | 55.3 ps and 480.2 ps at SS, 37.8 ps and 295.2 ps at FF; lane_clk 61.6 ps (SS) | make-signoff-5 |
+| Top clock slew at TT | 60 ps | 30.9 ps | make-signoff-5 |
+| Top global route | no overflow | 0; no setup violation at a 40 ps margin after its repair | make-signoff-5 |
+| Top detailed route | clean | 0 violations on the base, which the ECO kept | make-signoff-5 |
+| Top setup and hold slack, Liberty lanes | 0 | setup +8.4 ps (SS), +7.6 ps (TT), +7.5 ps (FF); hold +1.0 ps (SS), +10.0 ps (TT), +2.5 ps (FF); shift passes; worst setup away from the fe_code window +101.0 ps (SS) | make-signoff-5 |
+| Top slew, lane pins | 120 ps (the lanes' views) | no pin over; worst 109.7 ps (SS) | make-signoff-5 |
+| Top flat timing, lanes' netlists and SPEF | 0 | func setup +1.7 ps and hold +2.5 ps (SS), +3.6 ps and +2.5 ps (FF); shift passes at SS and FF | make-signoff-5 |
+| Top static IR drop | 2.5% | 0.75% (worst rail), fed over its 43 M7 pins of each net | make-signoff-5 |
+| Top DRC, LVS | clean | clean | make-signoff-5 |
+| Top power at the workload | | 112.7 mW (TT) | make-signoff-5 |
+| Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46 (18,447 scan flops); control outputs known: lane 8 of 8, top 18 of 18 | make-signoff-5 |
+| Top die area | at most 59,600 um2 (goal) | 66,639 um2, a miss (every smaller outline overflowed, runs/top_outline_1.rst) | make-signoff-5 |
+| Full build, `make signoff` | 6 h of wall time | make-signoff-4: 3 h 46 min (13,589 s), one run from a fresh clone of release 1.1; make-signoff-5: 3 h 29 min (12,567 s) in two parts, see above | make-signoff-4, make-signoff-5 |
+| CI on a fresh clone | 180 min | 14 min 46 s (commit 0855894) | ci-9 |
 
 Open items are listed in signoff/pending with their figures:
 
 - Two rows are the sign-off tool's ('tool:'), both still true on the
-  clean build (make-signoff-4, under signoff 1.6d): the 1,048 nets
+  build of make-signoff-5, under signoff 1.6d: the 1,048 nets
   between a die pin and the lane pin it abuts carry no wire, so the
   parasitics check reads them as unrouted, and the port-buffer check
   does not see the lane's own buffers at those pins through its
   Liberty. The lane's electrical check and the flow's own unrouted-net
-  check stand in, both run in make-signoff-4; the flat timing check
+  check stand in, both run in make-signoff-5; the flat timing check
   counts the 984 lane inputs that OpenSTA leaves without top-side
   parasitics and fails on any other net without them.
 - The top's die area, 66,639 um2 against 59,600 um2, and with it the
-  top's utilization of 37.0% against 52%.
+  top's utilization of 37.1% against 52%.
 
 ## Tools
 
@@ -106,12 +118,13 @@ signed off.
 This runs the reference model's self-test; `signoff run --only
 lock,design,bench,coverage,mutants` on both levels; the lane's flow through
 placement with its constraint, macro and supply checks; the floorplan and
-scan check on the placed lane and the tests that show each check failing
+scan check on the placed lane (supply pins on the lane's top layer
+among them) and the tests that show each check failing
 on a bad input; the top's synthesis; and `signoff run --early` on both
 levels; and the proof of the register file's busy hold and tap answer
 (formal-busy) with the three cases that it must reject. On a fresh
-clone of commit 814a138 with an empty HOME it took 14 min 6 s of wall
-time (ci-8).
+clone of commit 0855894 with an empty HOME it took 14 min 46 s of wall
+time (ci-9).
 
 ## Layout of the repository
 
