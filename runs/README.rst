@@ -1132,3 +1132,14 @@ area without fill, taps or macros.
      - 26,001 placed
      - 3,454
      - closure_7.rst
+   * - ci-10
+     - both
+     - .ci/run on a fresh clone of a8dfa59 (the records of make-signoff-5) under env -i with an empty HOME: passed in 862 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure_7.rst

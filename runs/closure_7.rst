@@ -374,6 +374,9 @@ and its mutant 7 was again proved equivalent by signoff.
 What was not run or is still open
 ---------------------------------
 
+- (CI) ``.ci/run`` on a fresh clone of commit a8dfa59 under env -i
+  with an empty HOME passed in 14 min 22 s (ci-10), as it had on
+  0855894 in 14 min 46 s (ci-9).
 - The top's die area (66,639 um² against the 59,600 um² goal) and its
   utilization (37.1% against 52%), and the two 'tool:' rows, as in
   signoff/pending.
@@ -387,3 +390,9 @@ What was not run or is still open
 - The FF hold of the window in the flat check was not read on its own;
   the flat check reports only its worst hold at FF, on another path.
 - The run was not one ``make signoff`` from a fresh clone; see The run.
+- +test=delay_raise starts lane 5's writes (ADAPT 0, DELAY 1003, ADAPT 1)
+  about 400 cycles after the core reset, and the lane adapts from cycle
+  913; lane 1's writes (DELAY 4095) follow lane 5's tap reads, and it
+  adapts from cycle 1,733, since three ring writes take about 530
+  cycles. Lane 1 still adapts on zero signs until about cycle 4,100,
+  but its raise comes later than 400 cycles after the reset.

@@ -86,7 +86,7 @@ integration guide derives; every window figure below includes it.
 | Scan shift, four-state reset, netlists | pass | lane 5 of 5 chains, top 46 of 46 (18,447 scan flops); control outputs known: lane 8 of 8, top 18 of 18 | make-signoff-5 |
 | Top die area | at most 59,600 um2 (goal) | 66,639 um2, a miss (every smaller outline overflowed, runs/top_outline_1.rst) | make-signoff-5 |
 | Full build, `make signoff` | 6 h of wall time | make-signoff-4: 3 h 46 min (13,589 s), one run from a fresh clone of release 1.1; make-signoff-5: 3 h 29 min (12,567 s) in two parts, see above | make-signoff-4, make-signoff-5 |
-| CI on a fresh clone | 180 min | 14 min 46 s (commit 0855894) | ci-9 |
+| CI on a fresh clone | 180 min | 14 min 22 s (commit a8dfa59) | ci-10 |
 
 Open items are listed in signoff/pending with their figures:
 
@@ -123,8 +123,8 @@ among them) and the tests that show each check failing
 on a bad input; the top's synthesis; and `signoff run --early` on both
 levels; and the proof of the register file's busy hold and tap answer
 (formal-busy) with the three cases that it must reject. On a fresh
-clone of commit 0855894 with an empty HOME it took 14 min 46 s of wall
-time (ci-9).
+clone of commit a8dfa59 with an empty HOME it took 14 min 22 s of wall
+time (ci-10).
 
 ## Layout of the repository
 
