@@ -371,12 +371,17 @@ it stays a counted survivor, and the top's 27 of 30 (90%) stands.
 The lane's survivors are those of release 1.1 (95 and 99 in control),
 and its mutant 7 was again proved equivalent by signoff.
 
+CI (ci-9, ci-10)
+----------------
+
+``.ci/run`` on a fresh clone under env -i with an empty HOME passed on
+commit 0855894 in 14 min 46 s (ci-9) and on the records commit a8dfa59
+in 14 min 22 s (ci-10). The new check-floorplan catch reported "the
+misplaced pin and the M7 supply pin were caught".
+
 What was not run or is still open
 ---------------------------------
 
-- (CI) ``.ci/run`` on a fresh clone of commit a8dfa59 under env -i
-  with an empty HOME passed in 14 min 22 s (ci-10), as it had on
-  0855894 in 14 min 46 s (ci-9).
 - The top's die area (66,639 um² against the 59,600 um² goal) and its
   utilization (37.1% against 52%), and the two 'tool:' rows, as in
   signoff/pending.
