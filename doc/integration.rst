@@ -267,14 +267,15 @@ Pin order
 ---------
 
 Pins are spread evenly over their section of an edge in the order below.
-They alternate between M3 and M5 on the south and north edges and between
-M4 and M6 on the east edge. On the south and north edges a pin that would
-land within 0.2 um of an M5 supply strap keeps its layer and moves along
-the edge to the nearest track clear of the strap, since the grid's via
-stacks put an M3 pad under each strap on the outermost rows' rails, 13 nm
-from an M3 pin's end; on the east edge a pin that would land on an M6
-strap moves to M4, so a single pin can break the alternation. Positions are pin centres, read on the
-delivered database of make-signoff-6 (``make pin-order``).
+They alternate between M3 and M5 on the south and north edges and
+between M4 and M6 on the east edge. On the south and north edges a pin
+whose centre would lie between 0.14 um west of an M5 strap pair and
+0.26 um east of it keeps its layer and moves along the edge to the nearest
+track outside that band, since the grid's via stacks put an M3 pad under
+each strap on the outermost rows' rails, 13 nm from an M3 pin's end; on
+the east edge a pin that would land on an M6 strap moves to M4, so a
+single pin can break the alternation. Positions are pin centres, read on
+the delivered database of make-signoff-6 (``make pin-order``).
 
 South edge, lane by lane
 ~~~~~~~~~~~~~~~~~~~~~~~~

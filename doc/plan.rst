@@ -1184,7 +1184,10 @@ and connect to the SRAMs' M4 supply pins, which cross each macro. Each
 strap's centre lies 0 or 18 nm past a multiple of 36 nm, so that the M3
 tracks beside the 90 nm M3 pads of its via stacks down to the rails stay
 27 nm from them (the manual's tip-to-side rule asks 25 nm from the pad's
-34 nm edge, M1-M3 Design Rules). Its M6 straps (0.288 um, 10.8 um
+34 nm edge, M1-M3 Design Rules), but for the VDD strap of the pair that
+pdngen adds east of the history SRAM (x = 445.836 um), where an M3
+routing blockage closes the one track that would lie 18 to 25 nm from
+its pads. Its M6 straps (0.288 um, 10.8 um
 pitch) cover its own area and end at the lanes. M7
 straps (0.544 um, 10.8 um pitch) run north and south over the whole core
 height, over the lanes as well, and connect to the lanes' M6 pins. The

@@ -56,8 +56,7 @@ short edges, reads no pin shapes and, on the top, covers a fifth of the
 die's windows. The project's check-metal-spacing measures those gaps on
 the whole GDS of both levels and stands in for it (signoff/pending,
 'tool:' row metal_spacing_deck): on make-signoff-6 it finds no marker on
-M2 to M7 at either level, where release 1.2's top had an M3 pin end
-13 nm from a grid pad. It finds M1 markers at both levels (lane 5,068,
+M2 to M7 at either level. It finds M1 markers at both levels (lane 5,068,
 top 46,813), every one at a via1 pad that the router placed on a cell's
 pin 18 nm from a neighbour where the design rule manual asks 25 nm; the
 platform's technology LEF allows 18. They are not mended, and are
